@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below comes
+with the case that fails, and the plan was changed as stated. A second
+reading of the plan against the requirements gave the rows S1 to S5. The last
+column names the bench run (``+test=...``) or flow run that covers the row.
+A row whose run has not passed yet says so in the README's table of open
+items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A search for PRN 7 aborted during its code build, or a BIST test of
+       ``u_code_ram`` between two PRN 7 searches, leaves a partial or foreign
+       spectrum that the next PRN 7 search would use.
+     - serious
+     - ``code_valid`` is set only when a build completes, and cleared by
+       ``rst_core_n``, ``bist_en``, ``scan_mode`` and the start of a build.
+       A search builds when the PRN differs or the flag is clear.
+     - ``abort``: abort during the PRN 7 build, then PRN 7 bit-exact.
+       ``bist``: code memory written over BIST between two PRN 7 searches.
+   * - R2
+     - START followed at once by a PRN write changes the configuration while
+       the core samples it. A reset of ``clk_fab`` alone in mid-search clears
+       the registers under the search.
+     - serious
+     - The configuration is locked from START until done, the core copies it
+       once on accepting the start, and STATUS.BUSY follows the core's busy
+       level.
+     - ``fab_reset``: configuration write in the cycle after START (ERROR),
+       ``rst_fab_n`` alone in mid-search with bit-exact candidates.
+   * - R3
+     - A reset of ``clk_core`` alone means done never returns. A START written
+       one cycle before ``rst_core_n`` looks like a new start after release.
+       START gets OKAY while the core is in reset.
+     - serious
+     - The core's reset state crosses to ``clk_fab``. The fab side drops its
+       request, reports LOST_TO_RESET and raises ``irq``. START gets ERROR
+       while the core is in reset. The core accepts a request only after it
+       has seen the request low.
+     - ``core_reset``
+   * - R4
+     - BIST on ``u_frame_ram0`` port A while a search writes port B gives
+       colliding writes. ``bist_en`` rising in a grid pass breaks the macro's
+       rule of no access around a BIST_EN change.
+     - serious
+     - Registered ``bist_en`` refuses START, aborts a running search with its
+       own result code and forces the engine's MEN low one stage before
+       BIST_EN reaches a macro. A start waits two cycles after BIST.
+     - ``bist``: ``bist_en`` in mid-search, START during BIST, write and read
+       of every macro port.
+   * - R5
+     - With ``rst_fab_n`` through a synchronizer, an AHB write in the first
+       cycle after release gets OKAY but is dropped. The same holds for a
+       BIST write just after ``rst_core_n``.
+     - serious
+     - ``rst_fab_n`` is taken directly, its release timed as recovery and
+       removal. The BIST data registers take no reset, and the interface
+       states the first cycle at which ``bist_en`` is taken.
+     - ``registers``: write and read in the first cycle after ``rst_fab_n``.
+       ``bist``: access at the first allowed cycle after ``rst_core_n``.
+   * - R6
+     - Macro input hold of 0.85 to 1.05 ns at slow against a flip-flop
+       clock-to-output of about 0.33 ns. An early macro clock of 0.3 to
+       0.5 ns leaves about 2,000 inputs short, and so needs about 2,000 delay
+       cells.
+     - serious
+     - The macros' clock pins hang on short branches, about 0.9 ns ahead of
+       the flip-flops at slow and 0.4 ns at fast.
+     - clock tree run: macro advance at both corners and hold buffers on
+       macro inputs (not run yet).
+   * - R7
+     - During scan shift only MEN was held low, so BIST_EN and BIST_MEN
+       toggled from scan flip-flops.
+     - minor
+     - MEN, BIST_EN and BIST_MEN are all held low by ``scan_en`` in the
+       memory wrappers.
+     - scan shift simulation (not run yet).
+   * - R8
+     - Seven chains of at most 700 flip-flops cannot hold about 4,970
+       flip-flops at ``LIST_LEN`` = 32.
+     - minor
+     - The chain length follows from the flip-flop count.
+     - scan insertion report (not run yet).
+   * - R9
+     - A throughput figure that stops at the last candidate reads low, or is
+       missing, when the last search finds nothing above threshold.
+     - minor
+     - The figure counts from the first start to the done of the last search.
+     - ``workload``
+   * - R10
+     - 0.5 mm2 of logic cannot hold about 4,800 scan flip-flops of at least
+       63.5 um2 and 26,000 other cells, so the outline gave 55 to 56%.
+     - minor
+     - The logic is planned at about 0.62 mm2 and the outline comes from the
+       first synthesis.
+     - first synthesis and floorplan run
+   * - R11
+     - The SRAM read times were quoted low.
+     - minor
+     - 7.35 ns (1P) and 7.48 ns (2P), 7.72 and 7.86 ns derated.
+     - placed timing report of the read paths
+   * - R12
+     - The fast standard-cell corner is -40 C, but the kit's SRAM views exist
+       at -55 C only.
+     - minor
+     - The fast corner times the macros by the -55 C views.
+     - sign-off run at the fast corner (not run yet)
+   * - R13
+     - A code spectrum built from +-1 points uses about 8 of 16 bits, so the
+       multiply pass loses the product in its rounding.
+     - minor
+     - The stage rule shifts the code left to full scale, with a negative
+       exponent, before it is stored.
+     - ``model/test_model.py`` and the bench's bit-exact runs
+   * - R14
+     - An 8-bit window fitted to the previous stage's magnitude clips the
+       correlation peak that the last inverse stage doubles.
+     - minor
+     - The window sits above the stage's input magnitude by the growth bound
+       of 2.5, and values beyond it saturate.
+     - ``model/test_model.py`` (peak of the strong case not clipped)
+   * - S1
+     - START reaches the last synchronizer stage in ``clk_core`` and
+       ``rst_fab_n`` asserts. The configuration clears while the core copies
+       it, and the search runs with a wrong carrier step or period count.
+     - serious
+     - The configuration registers have no reset, so they hold until copied.
+       Software writes all six before the first START.
+     - ``fab_reset``
+   * - S2
+     - After ``rst_fab_n`` alone the busy synchronizer restarts at 0, so a
+       START in the next cycle is accepted and the old search's done is taken
+       for the new one. A status read just after START shows BUSY = 0.
+     - serious
+     - The synchronizers of the core's levels have no reset, and STATUS.BUSY
+       is the OR of the request and the synchronized busy level.
+     - ``fab_reset`` and ``registers``
+   * - S3
+     - START crosses while ``bist_en`` rises. If the core drops the request,
+       no done returns and the configuration stays locked. If it keeps it,
+       a search starts after BIST without being asked.
+     - serious
+     - The core accepts such a start and ends it at once BIST_ABORTED, which
+       releases the lock and raises ``irq``.
+     - ``bist``
+   * - S4
+     - After an abort or a core reset in mid-load the snapshot stream is off
+       its period boundary, and every delay of the next search is wrong by
+       the offset.
+     - serious
+     - The interface requires the snapshot buffer to restart at a period
+       boundary after an abort or core reset, before the next START.
+     - ``abort`` and ``core_reset``, with a sample source that keeps its
+       position unless restarted
+   * - S5
+     - ``bist_en`` and ``bist_men`` rise together, or ``bist_sel`` moves with
+       accesses running, so an access falls in the cycle around a BIST_EN
+       change.
+     - minor
+     - BIST_EN rises on all macros with ``bist_en``, ``bist_sel`` steers only
+       BIST_MEN, and an access is dropped unless ``bist_en`` is high at its
+       edge and the edges on each side.
+     - ``bist``: accesses in the cycles where ``bist_en`` rises and falls are
+       dropped

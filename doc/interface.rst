@@ -1,0 +1,274 @@
+acq_engine interface
+====================
+
+The block has two clock domains. ``clk_core`` (106 MHz) runs the engine, the
+two streams and the BIST bus. ``clk_fab`` (50 MHz, asynchronous) runs the
+AHB-Lite slave, its registers and ``irq``. Every input is sampled and every
+output driven by a flip-flop at the block's edge.
+
+Ports
+-----
+
+================== ===== ====== ========= ================================================
+port               dir   width  clock     function
+================== ===== ====== ========= ================================================
+clk_core           in    1                engine clock, 106 MHz
+rst_core_n         in    1                engine reset, active low, asserted asynchronously
+smp_valid          in    1      clk_core  sample beat valid
+smp_ready          out   1      clk_core  sample beat taken
+smp_data           in    32     clk_core  four samples, oldest in bits 7:0
+cand_valid         out   1      clk_core  candidate valid
+cand_ready         in    1      clk_core  candidate taken
+cand_data          out   48     clk_core  candidate word
+clk_fab            in    1                AHB-Lite clock, 50 MHz
+rst_fab_n          in    1      clk_fab   AHB-Lite HRESETn, released in step with clk_fab
+ahb_hsel           in    1      clk_fab   slave select
+ahb_haddr          in    12     clk_fab   byte address
+ahb_htrans         in    2      clk_fab   transfer type
+ahb_hwrite         in    1      clk_fab   write
+ahb_hsize          in    3      clk_fab   transfer size
+ahb_hburst         in    3      clk_fab   burst type (not used)
+ahb_hprot          in    4      clk_fab   protection (not used)
+ahb_hwdata         in    32     clk_fab   write data
+ahb_hready         in    1      clk_fab   previous transfer complete
+ahb_hreadyout      out   1      clk_fab   transfer done
+ahb_hrdata         out   32     clk_fab   read data
+ahb_hresp          out   1      clk_fab   error response
+irq                out   1      clk_fab   interrupt, active high
+bist_en            in    1      clk_core  BIST mode
+bist_sel           in    4      clk_core  macro port select
+bist_addr          in    10     clk_core  BIST address
+bist_din           in    64     clk_core  BIST write data
+bist_bm            in    64     clk_core  BIST bit mask
+bist_men           in    1      clk_core  BIST access enable
+bist_wen           in    1      clk_core  BIST write
+bist_ren           in    1      clk_core  BIST read
+bist_dout          out   64     clk_core  BIST read data
+scan_mode          in    1                test mode, 0 in function
+scan_en            in    1                scan shift enable
+scan_in            in    8                chain inputs, 6:0 on clk_core, 7 on clk_fab
+scan_out           out   8                chain outputs, 6:0 on clk_core, 7 on clk_fab
+================== ===== ====== ========= ================================================
+
+``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored. ``scan_out`` is
+tied low in the RTL and driven by the chains once they are stitched.
+
+Sample stream
+-------------
+
+``smp_ready`` is high only while the engine loads a frame. A beat is taken
+in every cycle in which ``smp_valid`` and ``smp_ready`` are both high.
+``smp_ready`` may fall in the cycle after the last beat of a frame, and stays
+low while the frame is transformed. The stream has no frame marker. The
+engine takes exactly 2,048 beats per period, in frames of 512 beats, so the
+snapshot buffer must present the first beat of a period as the first beat
+after a START, and must be restarted at a period boundary after an abort, a
+BIST abort or a reset of ``clk_core``, before the next START. A source that
+goes on from where it stopped after an abort misplaces every delay of the
+next search by its offset.
+
+Back-pressure: ``smp_valid`` may be low in any cycle. The engine waits, and
+the result is the same as without the gap.
+
+Candidate stream
+----------------
+
+``cand_valid`` rises when a candidate is ready and stays high, with
+``cand_data`` unchanged, until a cycle in which ``cand_ready`` is high.
+Candidates leave in rank order. ``cand_ready`` may be low for any time; the
+search ends only when its last candidate is taken.
+
+Registers
+---------
+
+Byte offsets on ``ahb_haddr``. Only 32-bit transfers (``ahb_hsize`` = 2) at
+word-aligned addresses are accepted; any other size or alignment gets an
+error response and changes nothing. Offsets not listed read 0 and ignore
+writes.
+
+======= ================ ====== ======================================================
+offset  name             access content
+======= ================ ====== ======================================================
+0x000   ID               RO     0x4143_01LL, with LL = ``LIST_LEN``
+0x004   START            WO     any write starts a search
+0x008   ABORT            WO     any write aborts the running search
+0x00C   STATUS           RO     engine state and last result
+0x010   IRQ_STATUS       RW1C   interrupt causes
+0x014   IRQ_ENABLE       RW     interrupt enables, reset 0
+0x018   PRN              RW     bits 5:0, PRN 1 to 32
+0x01C   CARRIER_STEP     RW     bits 31:0, NCO step per sample
+0x020   DOPPLER_BIN      RW     bits 7:0, copied into every candidate
+0x024   PERIODS          RW     bits 4:0, 1 to 16 periods per search
+0x028   GRID_SHIFT       RW     bits 5:0, grid scale
+0x02C   THRESHOLD_FACTOR RW     bits 7:0, threshold factor in sixteenths
+0x030   NOISE_SUM        RO     bits 28:0, of the last completed search
+0x034   THRESHOLD        RO     bits 19:0, of the last completed search
+0x038   CANDIDATES       RO     bits 5:0, candidates sent by the last completed search
+======= ================ ====== ======================================================
+
+The six configuration registers (PRN to THRESHOLD_FACTOR) have no reset, so
+that a reset of ``clk_fab`` alone never changes a configuration that the core
+is about to copy. Software must write all six before the first START; until
+then they read as unknown. They can be written only while the engine is idle
+(STATUS.BUSY = 0). A write while busy gets an error response and is dropped.
+
+STATUS
+~~~~~~
+
+===== ============== =============================================================
+bits  field          meaning
+===== ============== =============================================================
+0     BUSY           a START was accepted and its search has not reported done
+1     BIST_ACTIVE    ``bist_en`` is high, as seen through the synchronizer
+2     CORE_RESET     ``clk_core`` is in reset, as seen through the synchronizer
+6:4   LAST_RESULT    result of the last search (below)
+===== ============== =============================================================
+
+=== ============== ======================================================
+code result        meaning
+=== ============== ======================================================
+0   NONE           no search has ended since ``rst_fab_n``
+1   COMPLETE       the search ran to the end and sent its candidates
+2   ABORTED        stopped by an ABORT write
+3   BIST_ABORTED   stopped or refused because ``bist_en`` was high
+4   LOST_TO_RESET  ``clk_core`` was reset while the search ran
+=== ============== ======================================================
+
+NOISE_SUM, THRESHOLD and CANDIDATES change only when a search ends COMPLETE.
+
+IRQ_STATUS and irq
+~~~~~~~~~~~~~~~~~~
+
+===== ====== ===========================================================
+bit   name   set when
+===== ====== ===========================================================
+0     DONE   a search ends, with any result
+1     LOST   a search ends LOST_TO_RESET (also sets DONE)
+===== ====== ===========================================================
+
+Bits are cleared by writing 1. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, registered, one ``clk_fab`` cycle after
+the cause.
+
+AHB-Lite responses
+~~~~~~~~~~~~~~~~~~
+
+Every transfer completes with no wait state and an OKAY response, except the
+refused ones, which get the two-cycle ERROR response (``ahb_hreadyout`` low
+with ``ahb_hresp`` high, then both high). ``ahb_hreadyout`` is high and
+``ahb_hresp`` low during ``rst_fab_n``. A refused transfer changes nothing.
+
+====================================================== =========================
+request                                                response
+====================================================== =========================
+START while idle, core out of reset, BIST not active,   OKAY, search starts
+PRN 1 to 32 and PERIODS 1 to 16
+START while busy                                       ERROR
+START while STATUS.CORE_RESET or STATUS.BIST_ACTIVE    ERROR
+START with PRN or PERIODS out of range                 ERROR
+configuration write while busy                         ERROR
+ABORT while busy                                       OKAY, search aborted
+ABORT while idle                                       OKAY, no effect
+size other than 32 bits, or unaligned address          ERROR
+====================================================== =========================
+
+Command crossing
+----------------
+
+A START sets a request level in ``clk_fab`` that crosses to ``clk_core``
+through a two-flop synchronizer. The core accepts a request when it is idle,
+has seen the request low since its own reset or its last accepted request, and
+copies all six configuration registers in the cycle it accepts. It never reads
+them again during the search. It then raises its busy level, which crosses
+back through a two-flop synchronizer and clears the request. STATUS.BUSY is
+the OR of the request and the synchronized busy level, so it reads 1 from the
+cycle after the START write. The core drops busy only when the search has
+ended and it has seen the request low. The fab side takes a falling busy level
+as the search's done, latches the core's result code, NOISE_SUM, THRESHOLD
+and CANDIDATES (stable since before busy fell), sets IRQ_STATUS.DONE and
+unlocks the configuration.
+
+ABORT sets an abort level that crosses the same way and is cleared at done.
+The core stops the running step, leaves the memories idle, and ends the
+search ABORTED. An abort during candidate sending ends the search after the
+candidate on ``cand_data`` has been taken.
+
+Resets
+------
+
+``rst_core_n`` is asserted asynchronously and released through a two-flop
+synchronizer in ``clk_core``. The engine leaves reset at the second rising
+``clk_core`` edge after ``rst_core_n`` rises; inputs are sampled from the
+third edge on. In reset ``smp_ready`` and ``cand_valid`` are low, the BIST bus
+takes no access, and ``code_valid`` is cleared. ``rst_fab_n`` is the AHB-Lite
+HRESETn and is taken directly by the ``clk_fab`` registers. A transfer whose
+address phase is in the first ``clk_fab`` cycle after ``rst_fab_n`` rises is
+served normally.
+
+Reset of clk_core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The running search is lost. The core's busy level falls at once and its
+result code resets to LOST_TO_RESET, so the fab side reports the search done
+with LOST_TO_RESET and sets IRQ_STATUS.LOST. While the core is in reset, and
+until it has seen the request low afterwards, STATUS.CORE_RESET is 1 and a
+START gets ERROR. A request that was waiting when the reset came is dropped by
+the fab side, which then reports LOST_TO_RESET in the same way. A START
+written just before ``rst_core_n`` is therefore never taken as a new start
+after the release. The first START accepted after a core reset is the first
+one written after STATUS.CORE_RESET reads 0.
+
+Reset of clk_fab alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A running search goes on with its copied configuration. The synchronizers
+that carry the core's busy, reset and BIST levels into ``clk_fab`` have no
+reset, so STATUS.BUSY stays 1 across the reset and a START in the first cycle
+after it gets ERROR. When the search ends, its done is reported as usual.
+IRQ_STATUS and IRQ_ENABLE are cleared by the reset, so ``irq`` stays low until
+software enables it again.
+
+BIST bus
+--------
+
+``bist_en`` raises BIST_EN on all seven macros. ``bist_sel`` picks the macro
+port that the access goes to:
+
+=== ======================= === =======================
+sel port                    sel port
+=== ======================= === =======================
+0   u_frame_ram0 port A     5   u_corr_ram0
+1   u_frame_ram0 port B     6   u_corr_ram1
+2   u_frame_ram1 port A     7   u_grid_ram0
+3   u_frame_ram1 port B     8   u_grid_ram1
+4   u_code_ram              9-15 none
+=== ======================= === =======================
+
+The bus is registered at the west edge and again near each row of macros. An
+access (``bist_men`` with ``bist_wen``, ``bist_ren`` or both) sampled at
+``clk_core`` edge ``n`` reaches the macro at edge ``n + 2``. Read data of the
+selected port appear on ``bist_dout`` after edge ``n + 5`` and stay until the
+next read; 32-bit ports return their word in bits 31:0 with bits 63:32 zero.
+
+The macros forbid any access in the cycle before and after a change of
+BIST_EN. The bus therefore drops an access unless ``bist_en`` is high at the
+edge that samples it and at the edges before and after it. The controller
+raises ``bist_en`` at least one cycle before its first access and lowers it at
+least one cycle after its last. ``bist_sel`` may change between accesses
+without a gap.
+
+While ``bist_en`` is high, the engine's own memory enables are forced low one
+register stage before BIST_EN reaches a macro. A search that is running when
+``bist_en`` rises ends BIST_ABORTED. A START that reaches the core while
+``bist_en`` is high, or within two cycles after it falls, is accepted and
+ends at once BIST_ABORTED, so the configuration lock is always released and
+``irq`` raised. ``bist_en`` also clears ``code_valid``. The BIST data
+registers take no reset, and the bus takes ``bist_en`` from the third
+``clk_core`` edge after ``rst_core_n`` rises.
+
+Scan
+----
+
+With ``scan_mode`` high, the reset synchronizer is bypassed and ``code_valid``
+is cleared. With ``scan_en`` high every clock gate is open and every macro's
+MEN, BIST_EN and BIST_MEN are held low, so shifting never touches a memory.
