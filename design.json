@@ -14,6 +14,9 @@
     "rtl/acq_sequencer.sv",
     "rtl/sample_frontend.sv",
     "rtl/gold_code_gen.sv",
+    "rtl/twiddle_rom.sv",
+    "rtl/fft_dot_product.sv",
+    "rtl/fft_butterfly.sv",
     "rtl/fft_engine.sv",
     "rtl/doppler_bins.sv",
     "rtl/grid_accumulator.sv",
@@ -22,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.433, "target_ns": 9.433},
-    {"port": "clk_fab", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 9.433,
+      "target_ns": 9.433
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acq_engine_tb",
-    "files": ["tb/acq_engine_tb.sv"],
+    "files": [
+      "tb/sample_source.sv",
+      "tb/candidate_sink.sv",
+      "tb/acq_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sixteen",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=abort",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/acq_engine_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pass", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Fast Acquisition Unit for GPS/GALILEO Receivers in Space Environment"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/acq_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pass",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fast Acquisition Unit for GPS/GALILEO Receivers in Space Environment"
+    ]
+  }
 }
