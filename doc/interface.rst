@@ -147,8 +147,9 @@ bit   name   set when
 ===== ====== ===========================================================
 
 Bits are cleared by writing 1. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set, registered, one ``clk_fab`` cycle after
-the cause.
+``IRQ_STATUS & IRQ_ENABLE`` is set, registered one ``clk_fab`` cycle after the
+bit. IRQ_STATUS, NOISE_SUM, THRESHOLD and CANDIDATES are written one cycle
+after LAST_RESULT, so ``irq`` rises two ``clk_fab`` cycles after the done.
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
@@ -181,8 +182,9 @@ has seen the request low since its own reset or its last accepted request, and
 copies all six configuration registers in the cycle it accepts. It never reads
 them again during the search. It then raises its busy level, which crosses
 back through a two-flop synchronizer and clears the request. STATUS.BUSY is
-the OR of the request and the synchronized busy level, so it reads 1 from the
-cycle after the START write. The core drops busy only when the search has
+the OR of the request, the synchronized busy level and that level one
+``clk_fab`` cycle earlier, so it reads 1 from the cycle after the START write
+and falls one cycle after the done, when the result is already in place. The core drops busy only when the search has
 ended and it has seen the request low. The fab side takes a falling busy level
 as the search's done, latches the core's result code, NOISE_SUM, THRESHOLD
 and CANDIDATES (stable since before busy fell), sets IRQ_STATUS.DONE and
