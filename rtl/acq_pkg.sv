@@ -5,7 +5,7 @@ package acq_pkg;
   parameter int LIST_LEN = 16;          // candidate list entries, 8 to 32
   parameter int EXP_W = 10;             // block exponent, two's complement
   parameter int MAG_W = 15;             // block magnitude
-  parameter int GRID_LATENCY = 9;       // grid read to write-back, odd, at most 13
+  parameter int GRID_LATENCY = 3;       // grid read to write-back, odd, at most 13
   parameter int BIST_LATENCY = 5;       // sampling edge to bist_dout
 
   // FFT ENGINE OPERATIONS
