@@ -12,6 +12,7 @@
     "rtl/cdc_bridge.sv",
     "rtl/bist_bus.sv",
     "rtl/acq_sequencer.sv",
+    "rtl/sine_table.sv",
     "rtl/sample_frontend.sv",
     "rtl/gold_code_gen.sv",
     "rtl/twiddle_rom.sv",

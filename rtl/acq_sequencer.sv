@@ -1,0 +1,259 @@
+// Search sequencer of the acquisition engine.
+module acq_sequencer
+  import acq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        request,
+  input  logic        abort_request,
+  input  logic        bist_active,
+  input  logic [5:0]  cfg_prn,
+  input  logic [31:0] cfg_carrier_step,
+  input  logic [7:0]  cfg_doppler_bin,
+  input  logic [4:0]  cfg_periods,
+  input  logic [5:0]  cfg_grid_shift,
+  input  logic [7:0]  cfg_threshold_factor,
+  output logic        busy,
+  output logic        alive,
+  output logic [2:0]  result,
+  output logic [5:0]  prn,
+  output logic [31:0] carrier_step,
+  output logic [7:0]  doppler_bin,
+  output logic [5:0]  grid_shift,
+  output logic [7:0]  threshold_factor,
+  output logic        unit_abort,
+  output logic        frontend_start,
+  output logic        frontend_restart,
+  input  logic        frontend_done,
+  input  logic        frontend_busy,
+  output logic        gold_start,
+  input  logic        gold_done,
+  input  logic        gold_busy,
+  output logic        fft_start,
+  output logic [1:0]  fft_op,
+  output logic [1:0]  fft_lane,
+  input  logic        fft_done,
+  input  logic        fft_busy,
+  output logic        doppler_start,
+  output logic        first_period,
+  input  logic        doppler_busy,
+  input  logic        grid_done,
+  input  logic        grid_busy,
+  output logic        list_start,
+  input  logic        list_done,
+  input  logic        list_busy
+);
+
+  typedef enum logic [2:0] {
+    CHECK,
+    GOLD,
+    LOAD,
+    FFT,
+    DOPPLER,
+    LIST,
+    ABORT,
+    FINISH
+  } state_t;
+
+  // COMMAND HANDSHAKE
+  logic request_low_seen;
+  logic accept;
+
+  assign accept = ~busy & request & request_low_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+      request_low_seen <= 1'b0;
+    end else begin
+      alive <= alive | ~request;
+      request_low_seen <= ~request | (request_low_seen & ~accept);
+    end
+  end
+
+  // HELD CONFIGURATION
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      prn <= cfg_prn;
+      carrier_step <= cfg_carrier_step;
+      doppler_bin <= cfg_doppler_bin;
+      grid_shift <= cfg_grid_shift;
+      threshold_factor <= cfg_threshold_factor;
+    end
+  end
+
+  // CODE SPECTRUM STATE
+  logic [5:0] stored_prn;
+  logic       code_valid;
+  logic       build_start;
+  logic       build_done;
+
+  always_ff @(posedge clk) begin
+    if (build_start) begin
+      stored_prn <= prn;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+    end else if (bist_active | scan_mode | build_start) begin
+      code_valid <= 1'b0;
+    end else if (build_done) begin
+      code_valid <= 1'b1;
+    end
+  end
+
+  // SEARCH STATE MACHINE
+  // The state rests in FINISH while idle, so every other state implies busy.
+  state_t     state;
+  logic       stop;
+  logic       stopped_by_bist;
+  logic       last_period;
+  logic       all_idle;
+  logic [4:0] periods_left;
+  logic [1:0] frame;
+
+  assign stop = bist_active | abort_request;
+  assign last_period = periods_left == 5'd1;
+  assign all_idle = ~(frontend_busy | gold_busy | fft_busy | doppler_busy | grid_busy | list_busy);
+  assign build_start = (state == CHECK) & ((prn != stored_prn) | ~code_valid);
+  assign build_done = fft_done & (fft_op == OP_CODE);
+  assign fft_lane = frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      result <= RESULT_LOST_TO_RESET;
+      state <= FINISH;
+      stopped_by_bist <= 1'b0;
+      periods_left <= 5'd0;
+      frame <= 2'd0;
+      first_period <= 1'b0;
+      fft_op <= OP_CODE;
+      unit_abort <= 1'b0;
+      frontend_start <= 1'b0;
+      frontend_restart <= 1'b0;
+      gold_start <= 1'b0;
+      fft_start <= 1'b0;
+      doppler_start <= 1'b0;
+      list_start <= 1'b0;
+    end else begin
+      unit_abort <= 1'b0;
+      frontend_start <= 1'b0;
+      frontend_restart <= 1'b0;
+      gold_start <= 1'b0;
+      fft_start <= 1'b0;
+      doppler_start <= 1'b0;
+      list_start <= 1'b0;
+
+      if (accept) begin
+        busy <= 1'b1;
+        state <= CHECK;
+        periods_left <= cfg_periods;
+        frame <= 2'd0;
+        first_period <= 1'b1;
+      end else if ((state != ABORT) & (state != FINISH) & stop) begin
+        unit_abort <= 1'b1;
+        stopped_by_bist <= bist_active;
+        state <= ABORT;
+      end else begin
+        case (state)
+          CHECK: begin
+            if (build_start) begin
+              gold_start <= 1'b1;
+              state <= GOLD;
+            end else begin
+              frontend_start <= 1'b1;
+              frontend_restart <= 1'b1;
+              state <= LOAD;
+            end
+          end
+
+          GOLD: begin
+            if (gold_done) begin
+              fft_start <= 1'b1;
+              fft_op <= OP_CODE;
+              state <= FFT;
+            end
+          end
+
+          LOAD: begin
+            if (frontend_done) begin
+              fft_start <= 1'b1;
+              fft_op <= OP_FORWARD;
+              state <= FFT;
+            end
+          end
+
+          FFT: begin
+            if (fft_done) begin
+              case (fft_op)
+                OP_CODE: begin
+                  frontend_start <= 1'b1;
+                  frontend_restart <= 1'b1;
+                  state <= LOAD;
+                end
+
+                OP_FORWARD: begin
+                  fft_start <= 1'b1;
+                  fft_op <= OP_MULTIPLY;
+                end
+
+                OP_MULTIPLY: begin
+                  fft_start <= 1'b1;
+                  fft_op <= OP_INVERSE;
+                end
+
+                OP_INVERSE: begin
+                  frame <= frame + 2'd1;
+                  if (frame == 2'd3) begin
+                    doppler_start <= 1'b1;
+                    list_start <= last_period;
+                    state <= DOPPLER;
+                  end else begin
+                    frontend_start <= 1'b1;
+                    state <= LOAD;
+                  end
+                end
+              endcase
+            end
+          end
+
+          DOPPLER: begin
+            if (grid_done & last_period) begin
+              state <= LIST;
+            end else if (grid_done) begin
+              periods_left <= periods_left - 5'd1;
+              first_period <= 1'b0;
+              frontend_start <= 1'b1;
+              state <= LOAD;
+            end
+          end
+
+          LIST: begin
+            if (list_done) begin
+              result <= RESULT_COMPLETE;
+              state <= FINISH;
+            end
+          end
+
+          ABORT: begin
+            if (all_idle) begin
+              result <= stopped_by_bist ? RESULT_BIST_ABORTED : RESULT_ABORTED;
+              state <= FINISH;
+            end
+          end
+
+          FINISH: begin
+            if (request_low_seen) begin
+              busy <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
