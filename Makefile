@@ -1,0 +1,24 @@
+FLOW_DIR ?= build/flow
+NUM_CORES = 4
+ORFS = $(MAKE) -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
+RESULTS = results/ihp-sg13g2/acq_engine/base
+
+.PHONY: synth floorplan place check clean-flow
+
+synth floorplan:
+	mkdir -p $(FLOW_DIR)
+	$(ORFS) $@
+
+place:
+	mkdir -p $(FLOW_DIR)
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report
+
+# CI: the flow through global placement, then the constraint and layout check
+check:
+	mkdir -p $(FLOW_DIR)
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

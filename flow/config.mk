@@ -1,0 +1,65 @@
+export DESIGN_NAME = acq_engine
+export DESIGN_NICKNAME = acq_engine
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HOOKS_DIR := $(PROJECT_DIR)/flow
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES = $(shell python3 $(HOOKS_DIR)/sources.py $(PROJECT_DIR))
+export SDC_FILE = $(PROJECT_DIR)/constraints/acq_engine_func.sdc
+# Read by the SDC: scan_en stays free in the flow, held only at sign-off
+export SCAN_ENABLE_FREE = 1
+export MODE_SDC_FILES = $(PROJECT_DIR)/constraints/acq_engine_func.sdc $(PROJECT_DIR)/constraints/acq_engine_shift.sdc
+
+# MACROS
+# The kit's fast SRAM views are at -55 C, the only fast ones it has.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9433
+# The 256 x 29 twiddle table is a constant case statement that maps to
+# gates. Every real memory is a macro.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/outline.tcl
+export TARGET_UTILIZATION = 53
+export MAKE_TRACKS = $(HOOKS_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS_DIR)/keepouts.tcl
+export MACRO_HALO_UM = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export WEST_COLUMN_UM = 200
+export MACRO_CHANNEL_UM = 20
+export TAPCELL_TCL = $(HOOKS_DIR)/rows.tcl
+export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY = 0.60
+# The placer's routability estimate counts the space over the macros, where
+# Metal2 to Metal4 are blocked, as overflow and inflates cells without effect.
+# Congestion is judged by a global route of the placed design instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_layers.tcl

@@ -1,0 +1,7 @@
+# GLOBAL ROUTING LAYERS
+# Keep Metal2 and Metal3 clear for pin access, which speeds the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5

@@ -1,0 +1,3 @@
+# SUPPLIES OF NEW CELLS
+# Buffers that placement and repair add come without supply connections.
+global_connect
