@@ -404,7 +404,11 @@ module fft_engine
     if (!rst_n) begin
       corr_exponent <= '0;
     end else if (rescale & last_stage & inverse) begin
-      corr_exponent[EXP_W*lane_select +: EXP_W] <= exponent + EXP_W'(window_shift);
+      for (int frame = 0; frame < 4; frame++) begin
+        if (lane_select == 2'(frame)) begin
+          corr_exponent[EXP_W*frame +: EXP_W] <= exponent + EXP_W'(window_shift);
+        end
+      end
     end
   end
 
