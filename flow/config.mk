@@ -50,6 +50,15 @@ export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# SCAN
+# Flops are swapped before the power grid, where scan_replace still works on
+# this kit. Chains are stitched by location after the placement without pins,
+# so that the pin placer puts the scan ports at the chain ends, and again
+# before resizing in the order of the final global placement.
+export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

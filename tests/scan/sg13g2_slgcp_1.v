@@ -1,0 +1,19 @@
+// Clock gate with test enable, whose enable is latched while CLK is low.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
