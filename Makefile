@@ -22,3 +22,25 @@ check:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# MODEL, CASES AND OWN CHECKS
+.PHONY: cases model-check xcheck bench early ci
+
+cases:
+	python3 tests/cases/generate.py
+
+model-check:
+	python3 model/test_model.py
+
+xcheck:
+	scripts/xcheck.sh build/xcheck
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run signoff/acq_engine.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+
+early: check
+	signoff run signoff/acq_engine.toml --early $(FLOW_DIR)/$(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(NUM_CORES)
+
+# CI: every landing
+ci: model-check xcheck bench early

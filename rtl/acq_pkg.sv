@@ -2,7 +2,7 @@
 package acq_pkg;
 
   // SIZES
-  parameter int LIST_LEN = 16;          // candidate list entries, 8 to 32
+  parameter int LIST_LEN = 8;           // candidate list entries, 8 to 32
   parameter int EXP_W = 10;             // block exponent, two's complement
   parameter int MAG_W = 15;             // block magnitude
   parameter int GRID_LATENCY = 3;       // grid read to write-back, odd, at most 13

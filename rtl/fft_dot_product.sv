@@ -85,7 +85,8 @@ module fft_dot_product (
   logic [31:0] partial_sum [2];
 
   always_ff @(posedge clk) begin
-    partial_sum <= level6;
+    partial_sum[0] <= level6[0];
+    partial_sum[1] <= level6[1];
   end
 
   // FINAL ADDITION AND ROUNDING

@@ -26,6 +26,7 @@ class Case:
     grid_shift: int
     threshold_factor: int
     seed: int
+    centre_offset_hz: float = 0.0     # NCO tuned off the 1 kHz grid
 
 
 # CASE TABLE
@@ -43,8 +44,10 @@ CASES = [
     # The weak peak is only about 26 times the mean, so GRID_SHIFT is 3 lower.
     # One noise cell (delay 1189, bin 1) also passes the threshold here.
     Case("prn19_weak", 19, 1, 37, -2, -180.0, 40.0, 39, 160, 19002),
-    Case("prn03_absent", 3, 1, 0, 1, 0.0, None, 39, 160, 3003),
-    Case("prn28_mid", 28, 1, 2047, 0, 480.0, 44.0, 40, 160, 28004),
+    # Steps on the 1 kHz grid are multiples of 2^21, so these two tune the NCO
+    # off the grid to exercise its low bits.
+    Case("prn03_absent", 3, 1, 0, 1, 0.0, None, 39, 160, 3003, 312.7),
+    Case("prn28_mid", 28, 1, 2047, 0, 480.0, 44.0, 40, 160, 28004, -61.3),
     # One period puts about 28,000 in the peak cell and a quarter of that in
     # its two neighbours, so the peak saturates in the third period and the
     # neighbours in the tenth, while no single period does. Sixteen summed
@@ -55,8 +58,9 @@ CASES = [
 
 # SYNTHETIC SAMPLES
 
-def carrier_step(coarse_khz):
-    return round(coarse_khz * 1000 * 2 ** 32 / SAMPLE_RATE) & 0xFFFFFFFF
+def carrier_step(case):
+    centre = case.coarse_khz * 1000 + case.centre_offset_hz
+    return round(centre * 2 ** 32 / SAMPLE_RATE) & 0xFFFFFFFF
 
 
 def make_beats(case):
@@ -70,7 +74,7 @@ def make_beats(case):
         snr = 10 ** ((case.cn0 - 10 * np.log10(SAMPLE_RATE)) / 10)
         amplitude = np.sqrt(2 * NOISE_SIGMA ** 2 * snr)
         chips = model.code_frame(case.prn).re
-        frequency = case.coarse_khz * 1000 + case.residual_hz
+        frequency = case.coarse_khz * 1000 + case.centre_offset_hz + case.residual_hz
         carrier = np.exp(1j * (2 * np.pi * frequency * sample / SAMPLE_RATE + phase))
         signal = amplitude * chips[(sample - case.delay) % model.FRAME_POINTS] * carrier
 
@@ -91,7 +95,7 @@ def exponent_word(e):
 
 
 def write_case(case):
-    config = model.Config(case.prn, carrier_step(case.coarse_khz), case.coarse_khz & 0xFF,
+    config = model.Config(case.prn, carrier_step(case), case.coarse_khz & 0xFF,
                           case.periods, case.grid_shift, case.threshold_factor)
     beats = make_beats(case)
     result = model.run_search(config, beats)
