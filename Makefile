@@ -14,11 +14,13 @@ place:
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_6_placed_report
 
-# CI: the flow through global placement, then the constraint and layout check
+# CI: the flow through placement, then the constraint, layout, floorplan and chain checks
 check:
 	mkdir -p $(FLOW_DIR)
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check
+	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -37,10 +39,10 @@ xcheck:
 
 # SIGN-OFF GROUPS
 bench:
-	signoff run signoff/acq_engine.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(NUM_CORES)
 
 early: check
-	signoff run signoff/acq_engine.toml --early $(FLOW_DIR)/$(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(NUM_CORES)
+	signoff run signoff/acq_engine.toml --early $(FLOW_DIR)/$(RESULTS)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
 
 # CI: every landing
 ci: model-check xcheck bench early

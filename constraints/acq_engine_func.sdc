@@ -25,6 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Free in the flow only: scan_en changes only while shifting at 40 ns, so
+  # its paths into both domains are bounded by four clk_core periods. This
+  # overrides the crossing bound below for the paths into clk_fab. Sign-off
+  # holds scan_en by case analysis and never reads this.
+  set_max_delay 37.733 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -265,8 +265,10 @@ register stage before BIST_EN reaches a macro. A search that is running when
 ``bist_en`` is high, or within two cycles after it falls, is accepted and
 ends at once BIST_ABORTED, so the configuration lock is always released and
 ``irq`` raised. ``bist_en`` also clears ``code_valid``. The BIST data
-registers take no reset, and the bus takes ``bist_en`` from the third
-``clk_core`` edge after ``rst_core_n`` rises.
+registers take no reset. The bus samples ``bist_en`` from the third
+``clk_core`` edge after ``rst_core_n`` rises, so with ``bist_en`` already high
+the first access it takes is the one sampled at the fourth edge; one sampled
+at the third edge is dropped.
 
 Scan
 ----

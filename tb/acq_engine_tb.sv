@@ -1259,8 +1259,11 @@ module acq_engine_tb;
     poll_status("BIST released", BIST_ACTIVE, 32'h0, 2000, status);
 
     // BIST access in the first allowed cycle after rst_core_n
+    // The write at the third edge must be dropped and the one at the fourth
+    // taken, so the reset release is pinned to its documented edge.
     bist_on();
     bist_write(4'd7, 10'h0ab, 64'h0bad_0bad_0bad_0bad);
+    bist_write(4'd7, 10'h0ac, 64'h0bad_0bad_0bad_0bad);
     bist_off();
     wait_core(3);
     assert_core_reset();
@@ -1269,9 +1272,11 @@ module acq_engine_tb;
     bist_en = 1'b1;
     dout_known = 1'b0;
     release_core_reset();
-    wait_core(2);
+    wait_core(1);
+    bist_write(4'd7, 10'h0ac, 64'hdead_dead_dead_dead);
     bist_write(4'd7, 10'h0ab, 64'h600d_600d_600d_600d);
     bist_check("write at the fourth edge after rst_core_n", 4'd7, 10'h0ab, 64'h600d_600d_600d_600d);
+    bist_check("write at the third edge after rst_core_n", 4'd7, 10'h0ac, 64'h0bad_0bad_0bad_0bad);
     bist_off();
     poll_status("core and BIST released", CORE_RESET | BIST_ACTIVE, 32'h0, 2000, status);
   endtask

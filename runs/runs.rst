@@ -1,0 +1,21 @@
+Runs
+====
+
+Slack is at the slow corner with the 5% derates and the SDC's uncertainty,
+hold at the fast corner. Until the clock tree is built, clocks are ideal, so
+hold misses on the SRAM inputs are expected there and are left to the tree's
+early macro branches. Area is standard-cell area without the macros
+(1,848,065 um2), and utilization counts cells and macros over the core.
+
+=================================== ================== ========= ======== =========== ======== ====== =========================
+run                                 stage reached      WNS (ns)  TNS (ns) hold (ns)   overflow DRC    area
+=================================== ================== ========= ======== =========== ======== ====== =========================
+``first_placement``                 detailed placement +1.044    0        -0.315      0        --     554,945 um2, 53.3%
+``placement_scan``, scan_en at      detailed placement -1.324    -84.69   -0.268      0        --     573,730 um2, 54.7%
+func period
+``placement_scan``, fences          global placement   --        --       --          --       --     stopped (GPL-0304)
+``placement_scan``, scan_en bound   detailed placement +0.48     0        --          0        --     573,730 um2, 54.7%
+(report of the same database)
+=================================== ================== ========= ======== =========== ======== ====== =========================
+
+Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``.
