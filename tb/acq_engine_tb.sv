@@ -1033,6 +1033,22 @@ module acq_engine_tb;
     wait_irq(case_name, PERIOD_CYCLES);
     end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
     check_complete();
+
+    // Reset while the request crosses
+    // rst_fab_n asserts half a clk_fab cycle after the START, while the
+    // request is still in the core's synchronizer, so the core copies the
+    // configuration during the reset. The search must still run as written.
+    load_case("prn19_weak");
+    write_config();
+    start_search();
+    assert_fab_reset();
+    wait_fab(3);
+    write_register(REG_IRQ_ENABLE, IRQ_DONE, 1'b0, 3'd2, 1'b1);
+    check_register("STATUS after rst_fab_n behind START", REG_STATUS, BUSY);
+    check_config("after rst_fab_n behind START");
+    wait_irq(case_name, PERIOD_CYCLES);
+    end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+    check_complete();
   endtask
 
   // TEST: ABORT
