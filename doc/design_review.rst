@@ -84,13 +84,14 @@ items.
      - minor
      - MEN, BIST_EN and BIST_MEN are all held low by ``scan_en`` in the
        memory wrappers.
-     - scan shift simulation (not run yet).
+     - ``scripts/scan_flush.sh``: a pattern through every chain, and a
+       monitor on every macro enable while ``scan_en`` is high
    * - R8
      - Seven chains of at most 700 flip-flops cannot hold about 4,970
        flip-flops at ``LIST_LEN`` = 32.
      - minor
      - The chain length follows from the flip-flop count.
-     - scan insertion report (not run yet).
+     - ``scripts/check_chains.tcl`` on the placed design
    * - R9
      - A throughput figure that stops at the last candidate reads low, or is
        missing, when the last search finds nothing above threshold.
@@ -103,12 +104,12 @@ items.
      - minor
      - The logic is planned at about 0.62 mm2 and the outline comes from the
        first synthesis.
-     - first synthesis and floorplan run
+     - ``runs/first_placement.rst`` and ``runs/placement_scan.rst``
    * - R11
      - The SRAM read times were quoted low.
      - minor
      - 7.35 ns (1P) and 7.48 ns (2P), 7.72 and 7.86 ns derated.
-     - placed timing report of the read paths
+     - ``runs/placement_scan.rst`` (2P read 7.83 ns with the derate)
    * - R12
      - The fast standard-cell corner is -40 C, but the kit's SRAM views exist
        at -55 C only.
@@ -136,7 +137,8 @@ items.
      - serious
      - The configuration registers have no reset, so they hold until copied.
        Software writes all six before the first START.
-     - ``fab_reset``
+     - ``fab_reset``: ``rst_fab_n`` while the request crosses, then the
+       configuration and a bit-exact search
    * - S2
      - After ``rst_fab_n`` alone the busy synchronizer restarts at 0, so a
        START in the next cycle is accepted and the old search's done is taken
