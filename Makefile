@@ -3,9 +3,9 @@ NUM_CORES = 4
 ORFS = $(MAKE) -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
 RESULTS = results/ihp-sg13g2/acq_engine/base
 
-.PHONY: synth floorplan place check clean-flow
+.PHONY: synth floorplan place cts route finish check clean-flow
 
-synth floorplan:
+synth floorplan cts route finish:
 	mkdir -p $(FLOW_DIR)
 	$(ORFS) $@
 

@@ -70,5 +70,28 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 
+# CLOCK TREE
+# The SRAM clock pins leave clk_core before the tree and get their own short
+# early branches after it, about 0.9 ns ahead of the flip-flops at the slow
+# corner and 0.4 ns at the fast one, which covers the macro inputs' hold.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 100 -repair_clock_nets
+export PRE_CTS_TCL = $(HOOKS_DIR)/cts.tcl
+export MACRO_CLOCK_ADVANCE_SLOW_NS = 0.9
+export MACRO_CLOCK_ADVANCE_FAST_NS = 0.4
+
+# TIMING REPAIR AFTER THE TREE
+# Port budgets follow the tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
+export TREE_SDC_FILE := $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
+
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some cells, so
+# the rows are filled with plain fillers only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
