@@ -16,6 +16,10 @@ func period
 ``placement_scan``, fences          global placement   --        --       --          --       --     stopped (GPL-0304)
 ``placement_scan``, scan_en bound   detailed placement +0.48     0        --          0        --     573,730 um2, 54.7%
 (report of the same database)
+``cts_trial``, no scan              detailed route     +0.569    0        +0.051      0        0      --
+(at global route)
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
-Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``.
+Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``,
+``cts_trial.rst`` (its routed picture is ``routed_trial.png``, reduced with
+ImageMagick from the flow's image).
