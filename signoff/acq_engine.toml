@@ -2,10 +2,14 @@ include = "signoff/acq_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/acq_engine/base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/acq_engine/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/acq_engine/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/acq_engine/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -34,3 +38,26 @@ reason = "scan chains are stitched by location after placement; the RTL has the 
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite signals that a single-transfer slave with no protection checks does not use"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_regs.request", "u_fab_regs.abort_request", "u_sequencer.busy", "u_sequencer.alive", "u_bist_bus.bist_active"]
+reason = "command levels into clk_core and the core's busy, reset and BIST levels into clk_fab, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fab_regs.cfg_prn", "u_fab_regs.cfg_carrier_step", "u_fab_regs.cfg_doppler_bin", "u_fab_regs.cfg_periods", "u_fab_regs.cfg_grid_shift", "u_fab_regs.cfg_threshold_factor"]
+reason = "configuration locked from START until done and copied once, in the cycle the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates"]
+reason = "core results held while busy is low, latched when the synchronized busy level falls"
