@@ -36,8 +36,8 @@ reason = "scan chains are stitched by location after placement; the RTL has the 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "AHB-Lite signals that a single-transfer slave with no protection checks does not use"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite signals that a single-transfer slave with no protection checks does not use; htrans[1] alone tells a transfer from IDLE or BUSY, and SEQ is served like NONSEQ"
 
 # CROSSINGS
 [[crossing]]
