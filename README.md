@@ -10,8 +10,10 @@ AHB-Lite.
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing and the whole sign-off run are still to come.
+The design is **not signed off**. The committed flow runs through placement
+in CI; a trial run took an earlier netlist without scan through the clock
+tree and a clean detailed route (`runs/cts_trial.rst`). The whole sign-off
+run has not been made.
 
 ## Targets
 
@@ -20,7 +22,8 @@ clock tree, routing and the whole sign-off run are still to come.
 | throughput | at most 125,000 cycles a pass | 115,561 | bench `+test=workload` (`runs/rtl_bench.rst`) |
 | bit-exact results | against the reference model | 9 of 9 bench runs pass | `signoff --only bench` (`runs/rtl_bench.rst`) |
 | clk_core setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | WNS +0.48 ns placed, ideal clocks | `runs/placement_scan.rst` |
-| clk_core hold at fast | 50 ps uncertainty | not measured with a clock tree | |
+| clk_core hold at fast | 50 ps uncertainty | +0.051 ns at global route, trial without scan | `runs/cts_trial.rst` |
+| SRAM clock advance (plan) | 0.9 ns slow, 0.4 ns fast | 0.976 ns and 0.450 ns, trial without scan | `runs/cts_trial.rst` |
 | cells | about 31,000 planned, 62,000 ceiling | 35,386 synthesized, 32,533 without the 2,853 synthesis buffers, `LIST_LEN` = 8 | `runs/placement_scan.rst` |
 | outline | 3:1, 53% at first synthesis | 3659.04 x 1220.94 um (2.997), 54.7% placed | `runs/placement_scan.rst` |
 | scan | full scan, 7 + 1 chains | 3,693 flip-flops, chains of 502-503 and 177 | `runs/placement_scan.rst` |
@@ -36,8 +39,10 @@ at any length. At 8 the engine comes nearest the planned 31,000.
 
 ## Open items
 
-- Clock tree with the macros clocked early, hold repair, routing, GDS and the
-  whole sign-off run in both modes at every corner.
+- The clock tree, repair and routing on the scan netlist, fill, GDS and the
+  whole sign-off run in both modes at every corner. Crossings, size and
+  structure pass on the placed netlist (`signoff --only`), nothing else after
+  placement has been run.
 - The architecture places the AHB-Lite slave in the west column and the
   sample front end in the south-east stretch. Regions for both stopped the
   global placer (GPL-0304), so the placer's own positions stand for now
