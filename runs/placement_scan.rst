@@ -39,7 +39,9 @@ The same placed database, reported with that SDC::
     tns max 0.00
     u_frame_ram1/a_rdata[22]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.80    8.32    0.48 (MET)
 
-The worst path is now the 2P read into its capture flip-flop, 7.83 ns from
+The placement that CI made on a clean clone of the same commit, placed with
+this SDC from the start, reads the same way (+0.47 ns, TNS 0, the same
+endpoint). The worst path is now the 2P read into its capture flip-flop, 7.83 ns from
 the clock pin to ``A_DOUT`` with two wire buffers after it. The clock tree's
 early macro branches give this path about 0.9 ns more.
 

@@ -16,6 +16,7 @@ func period
 ``placement_scan``, fences          global placement   --        --       --          --       --     stopped (GPL-0304)
 ``placement_scan``, scan_en bound   detailed placement +0.48     0        --          0        --     573,730 um2, 54.7%
 (report of the same database)
+CI placement, clean clone           detailed placement +0.47     0        --          --       --     54.7%
 ``cts_trial``, no scan              detailed route     +0.569    0        +0.051      0        0      --
 (at global route)
 =================================== ================== ========= ======== =========== ======== ====== =========================

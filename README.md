@@ -17,18 +17,18 @@ run has not been made.
 
 ## Targets
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 125,000 cycles a pass | 115,561 | bench `+test=workload` (`runs/rtl_bench.rst`) |
-| bit-exact results | against the reference model | 9 of 9 bench runs pass | `signoff --only bench` (`runs/rtl_bench.rst`) |
-| clk_core setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | WNS +0.48 ns placed, ideal clocks | `runs/placement_scan.rst` |
-| clk_core hold at fast | 50 ps uncertainty | +0.051 ns at global route, trial without scan | `runs/cts_trial.rst` |
-| SRAM clock advance (plan) | 0.9 ns slow, 0.4 ns fast | 0.976 ns and 0.450 ns, trial without scan | `runs/cts_trial.rst` |
-| cells | about 31,000 planned, 62,000 ceiling | 35,386 synthesized, 32,533 without the 2,853 synthesis buffers, `LIST_LEN` = 8 | `runs/placement_scan.rst` |
-| outline | 3:1, 53% at first synthesis | 3659.04 x 1220.94 um (2.997), 54.7% placed | `runs/placement_scan.rst` |
-| scan | full scan, 7 + 1 chains | 3,693 flip-flops, chains of 502-503 and 177 | `runs/placement_scan.rst` |
-| coverage | 90% lines and branches | 97.1% lines, 95.6% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | pass | `runs/rtl_bench.rst` |
+| throughput | at most 125,000 cycles a pass | 115,561 | bench `+test=workload`, `runs/rtl_bench.rst`, 14b815b |
+| bit-exact results | against the reference model | 9 of 9 bench runs pass | `signoff --only bench`, 051fc66 |
+| clk_core setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | WNS +0.47 ns, TNS 0, placed with ideal clocks | CI placement of a clean clone, `runs/placement_scan.rst`, 1ea867b |
+| clk_core hold at fast | 50 ps uncertainty | +0.051 ns at global route, trial without scan | `runs/cts_trial.rst`, flow of 3da2565 |
+| SRAM clock advance (plan) | 0.9 ns slow, 0.4 ns fast | 0.976 ns and 0.450 ns, trial without scan | `runs/cts_trial.rst`, 3da2565 |
+| cells | about 31,000 planned, 62,000 ceiling | 35,386 synthesized, 32,533 without the 2,853 synthesis buffers, `LIST_LEN` = 8 | `runs/placement_scan.rst`, 1ea867b |
+| outline | 3:1, 53% at first synthesis | 3659.04 x 1220.94 um (2.997), 54.7% placed | `runs/placement_scan.rst`, 1ea867b |
+| scan | full scan, 7 + 1 chains | 3,693 flip-flops, chains of 502-503 and 177 | `runs/placement_scan.rst`, 1ea867b |
+| coverage | 90% lines and branches | 97.1% lines, 95.6% branches | `signoff --only coverage`, 14b815b |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `runs/rtl_bench.rst`, 14b815b |
 | static IR drop | 3% a rail | not measured | |
 | sign-off at slow and fast | SIGNOFF PASS | not run | |
 
