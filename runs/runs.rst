@@ -19,8 +19,11 @@ func period
 CI placement, clean clone           detailed placement +0.47     0        --          --       --     54.7%
 ``cts_trial``, no scan              detailed route     +0.569    0        +0.051      0        0      --
 (at global route)
+``first_route``, sign-off timing    GDS                +0.498    0        +0.044      0        0      620,890 um2
+with extracted parasitics
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
 Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``,
+``first_route.rst`` (picture ``routed.png``),
 ``cts_trial.rst`` (its routed picture is ``routed_trial.png``, reduced with
 ImageMagick from the flow's image).

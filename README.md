@@ -8,12 +8,14 @@ cells, which leave on a candidate stream to the tracking channels. It is one
 flat block on IHP SG13G2 at 106 MHz with seven SRAM macros, configured over
 AHB-Lite.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The design is **not signed off**. The committed flow runs through placement
-in CI; a trial run took an earlier netlist without scan through the clock
-tree and a clean detailed route (`runs/cts_trial.rst`). The whole sign-off
-run has not been made.
+The design is **not signed off**. The committed flow takes it to a routed
+GDS (`runs/first_route.rst`), where sign-off's timing, clock, placement,
+routing, antenna, grid, macro, structure and crossing checks pass in both
+modes at all three corners, and its electrical check fails on 42 pins. The
+whole sign-off run, with gate-level simulation, equivalence, power, IR drop,
+DRC and LVS, has not been made. CI runs the flow through placement.
 
 ## Targets
 
@@ -21,16 +23,20 @@ run has not been made.
 |---|---|---|---|
 | throughput | at most 125,000 cycles a pass | 115,561 | bench `+test=workload`, `runs/rtl_bench.rst`, 14b815b |
 | bit-exact results | against the reference model | 9 of 9 bench runs pass | `signoff --only bench`, 051fc66 |
-| clk_core setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | WNS +0.47 ns, TNS 0, placed with ideal clocks | CI placement of a clean clone, `runs/placement_scan.rst`, 1ea867b |
-| clk_core hold at fast | 50 ps uncertainty | +0.051 ns at global route, trial without scan | `runs/cts_trial.rst`, flow of 3da2565 |
-| SRAM clock advance (plan) | 0.9 ns slow, 0.4 ns fast | 0.976 ns and 0.450 ns, trial without scan | `runs/cts_trial.rst`, 3da2565 |
+| setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | +0.498 ns routed, extracted, both modes | `signoff --only timing`, `runs/first_route.rst`, 3da2565 flow |
+| hold at fast, 1.32 V, -40 C | 50 ps uncertainty | +0.044 ns routed, extracted, both modes | `runs/first_route.rst` |
+| slew, capacitance, fanout | Liberty and SDC limits | 42 pins over (`signoff/pending`) | `runs/first_route.rst` |
+| SRAM clock advance (plan) | 0.9 ns slow, 0.4 ns fast | 1.003 ns and 0.432 ns | `runs/first_route.rst` |
+| clock skew and port skew | within sign-off's bars | 0.272 ns, 0.180 ns, clock slew 57 ps at typical | `runs/first_route.rst` |
 | cells | about 31,000 planned, 62,000 ceiling | 35,386 synthesized, 32,533 without the 2,853 synthesis buffers, `LIST_LEN` = 8 | `runs/placement_scan.rst`, 1ea867b |
 | outline | 3:1, 53% at first synthesis | 3659.04 x 1220.94 um (2.997), 54.7% placed | `runs/placement_scan.rst`, 1ea867b |
 | scan | full scan, 7 + 1 chains | 3,693 flip-flops, chains of 502-503 and 177 | `runs/placement_scan.rst`, 1ea867b |
 | coverage | 90% lines and branches | 97.1% lines, 95.6% branches | `signoff --only coverage`, 14b815b |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `runs/rtl_bench.rst`, 14b815b |
 | static IR drop | 3% a rail | not measured | |
-| sign-off at slow and fast | SIGNOFF PASS | not run | |
+| routing and antennas | no violation | 0 and 0 | `runs/first_route.rst` |
+| DRC and LVS | no violation | not run | |
+| sign-off at slow and fast | SIGNOFF PASS | not run whole | |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
 first synthesis gave 39,512 cells (candidate list 9,944), and the Doppler unit
@@ -39,10 +45,9 @@ at any length. At 8 the engine comes nearest the planned 31,000.
 
 ## Open items
 
-- The clock tree, repair and routing on the scan netlist, fill, GDS and the
-  whole sign-off run in both modes at every corner. Crossings, size and
-  structure pass on the placed netlist (`signoff --only`), nothing else after
-  placement has been run.
+- The electrical misses of the first route (`signoff/pending`), then the
+  whole sign-off run: gate-level simulation, equivalence, power and IR drop
+  with realistic feed points, DRC and LVS.
 - The architecture places the AHB-Lite slave in the west column and the
   sample front end in the south-east stretch. Regions for both stopped the
   global placer (GPL-0304), so the placer's own positions stand for now
