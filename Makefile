@@ -46,3 +46,11 @@ early: check
 
 # CI: every landing
 ci: model-check xcheck bench early
+
+# SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run
+.PHONY: signoff
+signoff: finish xcheck
+	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
+	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
+	signoff run signoff/acq_engine.toml -D results=$(FLOW_DIR)/$(RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES)

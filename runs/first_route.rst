@@ -65,6 +65,20 @@ The first two are repair work on the routed database (upsizing the port
 buffers and buffering the long ``A_DOUT`` wires), the third needs the row
 copies kept through synthesis. None of them was attempted in this run.
 
+Scan
+----
+
+The scan shift simulation (``scripts/scan_flush.sh``) on this run's placed
+database, both clocks at 40 ns::
+
+    SCAN FLUSH chain 0 length 503: 72 bits compared, 0 wrong
+    SCAN FLUSH chain 7 length 177: 72 bits compared, 0 wrong
+    SCAN FLUSH macro enables: 9 ports watched (9 expected), 5184 clock edges checked, 0 faults
+    SCAN FLUSH PASS 8 chains shifted a 72-bit marked pattern, no macro enable during shift
+
+It reads the placed netlist, before the clock tree and hold buffers; the
+routed netlist was not shifted.
+
 Not run
 -------
 
