@@ -76,8 +76,8 @@ items.
      - serious
      - The macros' clock pins hang on short branches, about 0.9 ns ahead of
        the flip-flops at slow and 0.4 ns at fast.
-     - clock tree run: macro advance at both corners and hold buffers on
-       macro inputs (not run yet).
+     - ``runs/first_route.rst``: SRAMs 1.003 ns ahead at slow and 0.432 ns
+       at fast, 19 hold buffers on SRAM inputs
    * - R7
      - During scan shift only MEN was held low, so BIST_EN and BIST_MEN
        toggled from scan flip-flops.
@@ -115,7 +115,8 @@ items.
        at -55 C only.
      - minor
      - The fast corner times the macros by the -55 C views.
-     - sign-off run at the fast corner (not run yet)
+     - sign-off timing of the first route at the fast corner
+       (``runs/first_route.rst``)
    * - R13
      - A code spectrum built from +-1 points uses about 8 of 16 bits, so the
        multiply pass loses the product in its rounding.
