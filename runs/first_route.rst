@@ -79,8 +79,42 @@ database, both clocks at 40 ns::
 It reads the placed netlist, before the clock tree and hold buffers; the
 routed netlist was not shifted.
 
-Not run
--------
+Whole run, as far as it went
+----------------------------
 
-gatesim, equivalence (equiv, rtl), power and IR drop, DRC and LVS. The GDS
-exists (``6_final.gds``) but no deck has read it.
+A whole ``signoff run`` on the same database (``-D results=...``) was
+started afterwards. These checks had reported when the work stopped::
+
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  gatesim      17 of 18 items passed
+    FAIL  rtl          5 of 6 items passed
+
+- ``ir`` passed at 0.10% worst drop on VDD, but with the grid fed over all 48
+  of its TopMetal1 pin shapes. Realistic feed points from the chip's grid
+  were not given, so the figure says little.
+- ``gatesim`` failed only on the final netlist's bist run::
+
+      BENCH FAIL bist_dout 0904048d102080c4 changed before edge n+5 of a read of port 4
+
+  The bist run raises ``scan_en`` to show that BIST writes are dropped while
+  shifting. In the scan netlist ``scan_en`` also shifts every flip-flop, so
+  the BIST pipeline held shifted data afterwards. The bench now resets both
+  domains after that pulse, as a test controller would, before it reads the
+  memories back. The RTL runs pass with the change; gatesim has not been run
+  again.
+- ``rtl`` failed on two registers::
+
+      fail registers: 2 of 3842 registers' next states differ from the RTL: u_fft.u_butterfly.weight_imag_1[14], u_fft.u_butterfly.weight_real_1[14]
+      note: 1 registers of the RTL have no partner: u_fft.near_value[14]
+
+  Bit 14 of the twiddle ROM's near output is 1 at every address, so synthesis
+  drives it as a constant. It is now listed under ``[[retimed]]`` with that
+  reason; the check has not been run again.
+
+DRC and LVS had not reported when the work stopped, so nothing is claimed
+for them.

@@ -1205,7 +1205,17 @@ module acq_engine_tb;
     wait_core(2);
     @(negedge clk_core);
     scan_en = 1'b0;
-    wait_core(3);
+
+    // In the scan netlist scan_en also shifts every flip-flop, so both
+    // domains are reset before the memories are read back. The macros keep
+    // their words, because shifting holds their enables low.
+    assert_core_reset();
+    assert_fab_reset();
+    wait_core(4);
+    release_core_reset();
+    write_register(REG_IRQ_ENABLE, IRQ_DONE, 1'b0, 3'd2, 1'b1);
+    wait_core(4);
+    dout_known = 1'b0;
     bist_check("write with scan_en high", 4'd4, 10'h010, 64'h0123_4567_89ab_cdef);
     bist_check("write with scan_en high", 4'd1, 10'h010, 64'h0000_0000_1357_9bdf);
     bist_off();
