@@ -33,9 +33,10 @@ DRC and LVS, has not been made. CI runs the flow through placement.
 | scan | full scan, 7 + 1 chains | 3,693 flip-flops, chains of 502-503 and 177 | `runs/placement_scan.rst`, 1ea867b |
 | coverage | 90% lines and branches | 97.1% lines, 95.6% branches | `signoff --only coverage`, 14b815b |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `runs/rtl_bench.rst`, 14b815b |
-| static IR drop | 3% a rail | not measured | |
+| static IR drop | 3% a rail | 0.10% on VDD, fed over all TopMetal1 pin shapes (no realistic feed points yet) | whole run, `runs/first_route.rst` |
+| equivalence | final netlist equal to synthesis | pass; RTL against netlist fails on one constant register, listed as retimed since | whole run, `runs/first_route.rst` |
 | routing and antennas | no violation | 0 and 0 | `runs/first_route.rst` |
-| DRC and LVS | no violation | not run | |
+| DRC and LVS | no violation | not finished | |
 | sign-off at slow and fast | SIGNOFF PASS | not run whole | |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -45,9 +46,10 @@ at any length. At 8 the engine comes nearest the planned 31,000.
 
 ## Open items
 
-- The electrical misses of the first route (`signoff/pending`), then the
-  whole sign-off run: gate-level simulation, equivalence, power and IR drop
-  with realistic feed points, DRC and LVS.
+- The misses in `signoff/pending`: electrical on the first route, gate-level
+  simulation of the final netlist's bist run, and the RTL-to-netlist check.
+  Then a whole sign-off run to its end, with DRC, LVS and IR drop from
+  realistic feed points.
 - The architecture places the AHB-Lite slave in the west column and the
   sample front end in the south-east stretch. Regions for both stopped the
   global placer (GPL-0304), so the placer's own positions stand for now
