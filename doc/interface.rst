@@ -276,3 +276,5 @@ Scan
 With ``scan_mode`` high, the reset synchronizer is bypassed and ``code_valid``
 is cleared. With ``scan_en`` high every clock gate is open and every macro's
 MEN, BIST_EN and BIST_MEN are held low, so shifting never touches a memory.
+The flip-flops shift, so the outputs carry shift data and the engine's state
+is lost until both domains have been reset after ``scan_en`` falls.

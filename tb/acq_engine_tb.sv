@@ -200,17 +200,24 @@ module acq_engine_tb;
   // PORT RULES
   bit core_reset_seen;
   bit fab_reset_seen;
+  bit shifted;                          // scan_en seen high since the last core reset
 
   always @(negedge clk_core) begin
     if (checks_on) begin
       if (core_reset_seen && !rst_core_n && (smp_ready !== 1'b0 || cand_valid !== 1'b0))
         fail("smp_ready or cand_valid high while rst_core_n is low");
-      if (!search_open && (smp_ready !== 1'b0 || cand_valid !== 1'b0))
+      if (!search_open && !shifted && (smp_ready !== 1'b0 || cand_valid !== 1'b0))
         fail($sformatf("smp_ready %b, cand_valid %b with no search running", smp_ready, cand_valid));
       if ($isunknown({smp_ready, cand_valid}))
         fail("unknown level on smp_ready or cand_valid");
     end
     core_reset_seen = !rst_core_n;
+
+    // In the scan netlist the ports carry shift data until the core is reset
+    if (scan_en === 1'b1)
+      shifted = 1'b1;
+    else if (!rst_core_n)
+      shifted = 1'b0;
 
     if (core_cycles > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: %0d clk_core cycles in test %s", core_cycles, test_name);
@@ -1338,6 +1345,7 @@ module acq_engine_tb;
     dout_last = 64'h0;
     core_reset_seen = 1'b0;
     fab_reset_seen = 1'b0;
+    shifted = 1'b0;
     u_source.enabled = 1'b1;
 
     if (!$value$plusargs("test=%s", test_name))
