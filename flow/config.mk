@@ -57,7 +57,16 @@ export MAX_ROUTING_LAYER = Metal5
 # before resizing in the order of the final global placement.
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(HOOKS_DIR)/pre_resize.tcl
+
+# PARASITIC ESTIMATES
+# Wire capacitance is calibrated against the nominal extraction of a routed
+# run. The slow corner takes that extraction's capacitance times 1.12, and
+# one net in ten lies 30% above the estimate, so repair aims 30% under the
+# capacitance limits and 25% under the slew limits.
+export LAYER_PARASITICS_FILE = $(HOOKS_DIR)/layer_rc.tcl
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 25
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl

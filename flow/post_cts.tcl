@@ -3,38 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean of the early and late rising arrival at a pin, in ns, at one corner
-proc clock_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ clk_core " [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] < 2} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
-}
-
-proc arrival_spread {pins corner} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin $pins {
-    set time [clock_arrival $pin $corner]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
+source $::env(HOOKS_DIR)/clock_arrival.tcl
 
 proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
