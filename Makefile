@@ -47,10 +47,50 @@ early: check
 # CI: every landing
 ci: model-check xcheck bench early
 
+# ECO ON THE ROUTED DATABASE
+# A variant of the flow that takes the routed design, repairs the limits that
+# extraction shows, routes the changes and streams the GDS again. The run
+# target hides a failing script, so its output is removed first and tested.
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/eco
+ECO = $(ORFS) FLOW_VARIANT=eco ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_0_eco_input.spef $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	cp $(FLOW_DIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
+	cp $(FLOW_DIR)/$(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
+	cp $(FLOW_DIR)/$(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	test -s $(ECO_RESULTS)/6_0_eco_input.spef
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO) do-6_report do-gds
+
+# ROUTED CHECKS
+# The clock check passes only on its own PASS line. The feed points for the
+# IR-drop check are generated from the grid and must match the committed ones.
+.PHONY: clock-check supply-sources
+clock-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_clock_check
+	grep -q "^CLOCK CHECK PASS" $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/base/6_clock_check.log
+
+supply-sources:
+	mkdir -p build
+	ODB=$(FLOW_DIR)/$(RESULTS)/2_floorplan.odb SOURCES=build/supply_sources.toml openroad -exit -no_splash scripts/supply_sources.tcl
+	cmp build/supply_sources.toml signoff/supply_sources.toml
+
+# Wire capacitance estimate against a routed extraction (COMPARE_SPEF)
+.PHONY: compare-rc
+compare-rc:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_rc.tcl RUN_LOG_NAME_STEM=6_compare_rc
+
 # SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run
 .PHONY: signoff
 signoff: finish xcheck
 	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
+	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/acq_engine.toml -D results=$(FLOW_DIR)/$(RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES)

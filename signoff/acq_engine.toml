@@ -1,4 +1,4 @@
-include = "signoff/acq_engine.limits.toml"
+include = ["signoff/acq_engine.limits.toml", "signoff/supply_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,105 @@
+# Holds the routed clock trees to the clocking plan: insertion delay and
+# spread over every register of each clock, and the SRAMs' advance on
+# clk_core at the slow and fast corners, with the flow's extracted
+# parasitics. Prints CLOCK CHECK PASS or CLOCK CHECK FAIL.
+# Usage: make clock-check FLOW_DIR=... (through the flow's run target)
+# Another stage (CLOCK_CHECK_STAGE=3_place) is read with placement estimates.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [expr {[info exists ::env(CLOCK_CHECK_STAGE)] ? $::env(CLOCK_CHECK_STAGE) : "6_final"}]
+load_design $stage.odb $stage.sdc
+source $::env(HOOKS_DIR)/clock_arrival.tcl
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+# TARGETS
+# Spread is the latest register arrival less the earliest. The advance is
+# the mean register arrival less the mean SRAM clock pin arrival.
+set spread_limit 0.5
+set advance_range {slow {0.7 1.2} fast {0.25 0.6}}
+set failures {}
+
+# SINKS BY CLOCK
+set registers [dict create clk_core {} clk_fab {}]
+set srams {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[string match *lgcp* [$master getName]]} continue
+  if {[$master isBlock]} continue
+  set clocked 0
+  foreach clock {clk_core clk_fab} {
+    if {[clock_arrival $pin slow $clock] ne ""} {
+      dict lappend registers $clock $pin
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    lappend failures "register clock pin [get_full_name $pin] has no clock arrival"
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend srams [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+puts "CLOCK CHECK [llength [dict get $registers clk_core]] clk_core registers, [llength [dict get $registers clk_fab]] clk_fab registers, [llength $srams] SRAM clock pins"
+
+# INSERTION AND SPREAD
+foreach corner {slow fast} {
+  foreach clock {clk_core clk_fab} {
+    set pins [dict get $registers $clock]
+    if {![llength $pins]} {
+      lappend failures "$clock has no registers"
+      continue
+    }
+    lassign [arrival_spread $pins $corner $clock] mean earliest latest
+    set spread [expr {$latest - $earliest}]
+    puts [format "CLOCK CHECK %s %s: insertion %.3f ns mean, %.3f to %.3f ns, spread %.3f ns" \
+      $corner $clock $mean $earliest $latest $spread]
+    if {$spread > $spread_limit} {
+      lappend failures [format "%s %s spread %.3f ns over %.2f ns" $corner $clock $spread $spread_limit]
+    }
+    set register_mean($corner,$clock) $mean
+  }
+
+  # SRAM ADVANCE
+  set sram_times {}
+  foreach pin $srams {
+    set time [clock_arrival $pin $corner]
+    if {$time eq ""} {
+      lappend failures "SRAM clock pin [get_full_name $pin] has no clk_core arrival at $corner"
+      continue
+    }
+    lappend sram_times $time
+  }
+  if {![llength $sram_times]} {
+    lappend failures "no SRAM clock pin has a clk_core arrival at $corner"
+    continue
+  }
+  set sram_mean [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
+  set advance [expr {$register_mean($corner,clk_core) - $sram_mean}]
+  lassign [dict get $advance_range $corner] low high
+  puts [format "CLOCK CHECK %s SRAMs: insertion %.3f ns mean, %.3f to %.3f ns, advance %.3f ns (plan %.2f to %.2f)" \
+    $corner $sram_mean [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] $advance $low $high]
+  if {$advance < $low || $advance > $high} {
+    lappend failures [format "%s SRAM advance %.3f ns outside %.2f to %.2f ns" $corner $advance $low $high]
+  }
+}
+
+# VERDICT
+foreach failure $failures {
+  puts "CLOCK CHECK failure: $failure"
+}
+if {[llength $failures]} {
+  puts "CLOCK CHECK FAIL [llength $failures] failures"
+} else {
+  puts "CLOCK CHECK PASS"
+}
