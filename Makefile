@@ -72,9 +72,11 @@ eco:
 # The clock check passes only on its own PASS line. The feed points for the
 # IR-drop check are generated from the grid and must match the committed ones.
 .PHONY: clock-check supply-sources
+VARIANT = base
 clock-check:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_clock_check
-	grep -q "^CLOCK CHECK PASS" $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/base/6_clock_check.log
+	rm -f $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VARIANT)/6_clock_check.log
+	$(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_clock_check
+	grep -q "^CLOCK CHECK PASS" $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VARIANT)/6_clock_check.log
 
 supply-sources:
 	mkdir -p build
@@ -92,5 +94,6 @@ signoff: finish xcheck
 	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
-	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR)
-	signoff run signoff/acq_engine.toml -D results=$(FLOW_DIR)/$(RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES)
+	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
+	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) --record

@@ -61,8 +61,3 @@ reason = "configuration locked from START until done and copied once, in the cyc
 scheme = "qualified"
 from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates"]
 reason = "core results held while busy is low, latched when the synchronized busy level falls"
-
-# SYNTHESIS
-[[retimed]]
-registers = ["u_fft.near_value[14]"]
-reason = "bit 14 of the twiddle ROM's near output is 1 at every address (every Q[m] up to m = 256 is at least 23,170), so synthesis drives it as a constant; the weight registers it feeds can differ only in the first cycle after power-up, before any transform"
