@@ -68,10 +68,14 @@ eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO) do-6_report do-gds
 
+# Routed picture, reports/.../6_routed.png of the variant
+picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=6_routed_picture
+
 # ROUTED CHECKS
 # The clock check passes only on its own PASS line. The feed points for the
 # IR-drop check are generated from the grid and must match the committed ones.
-.PHONY: clock-check supply-sources
+.PHONY: clock-check supply-sources picture
 VARIANT = base
 clock-check:
 	rm -f $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VARIANT)/6_clock_check.log

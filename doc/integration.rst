@@ -38,8 +38,12 @@ west        ``ahb_*``, ``irq``, ``clk_fab``, ``rst_fab_n``, ``bist_*``, ``scan_*
 =========== ==============================================================
 
 Signals use Metal1 to Metal5. The block's supply pins are on TopMetal1
-straps. TopMetal2 is left free for the chip's own grid, which should feed the
-TopMetal1 straps along their length.
+straps, VDD and VSS each every 75.6 um across the whole height. TopMetal2 is
+left free for the chip's own grid. The block's IR-drop figure assumes one
+horizontal TopMetal2 strap of each supply at least every 200 um, VDD from
+100 um and VSS from 200 um above the south edge, with vias to every
+TopMetal1 strap of its supply that it crosses. A sparser chip grid must be
+checked again with its own feed points.
 
 Clocks and resets
 -----------------

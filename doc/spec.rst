@@ -371,7 +371,10 @@ correlation memories, east through the grid and out at the north-east corner.
 ``clk_core`` clocks about 4,500 flip-flops and 18 macro clock pins through a
 trunk along the middle band, with a fanout of at most 8 at every level. The
 macros hang on short branches so that they are clocked ahead of the
-flip-flops. ``clk_fab`` clocks the west column alone. Each of the six units
+flip-flops. On the routed design the register arrivals of each clock must lie
+within 0.5 ns of each other, and the macros' mean arrival must lead the
+registers' mean by 0.7 to 1.2 ns at the slow corner and 0.25 to 0.6 ns at the
+fast one. ``clk_fab`` clocks the west column alone. Each of the six units
 has its own clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``), enabled
 while the unit has work and forced on by ``scan_en``.
 

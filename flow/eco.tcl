@@ -7,23 +7,32 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# From eco_extract.tcl, in a session of its own, because extraction drops the
-# router's patches from the database that it runs on.
+# From eco_extract.tcl at the slow corner's maximum capacitance, in a session
+# of its own, because extraction drops the router's patches from the
+# database that it runs on.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_input.spef
 }
 
-# Limits broken at the flow's corners, as report_check_types lists them
+# Limits broken at the flow's corners, as report_check_types lists them.
+# Fanout is left out: the flow counts antenna diodes as loads, and sign-off
+# counts them as capacitance only.
 proc report_limits {stage} {
   set file $::env(REPORTS_DIR)/6_0_eco_limits_$stage.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  report_check_types -max_slew -max_capacitance -violators > $file
   set count [llength [regexp -all -inline {VIOLATED} [read [set channel [open $file]]]]]
   close $channel
-  puts "ECO $stage: $count pins over their slew, capacitance or fanout limits ($file)"
+  puts "ECO $stage: $count pins over their slew or capacitance limits ($file)"
 }
 report_limits before
 
 # REPAIR
+# Each pin that the extraction puts over its slew or capacitance limit is
+# mended where it is. A cell that drives such a pin is swapped for the next
+# two drive strengths up, and an SRAM output pin, which has no drive of its
+# own to change, gets a buffer outside the halo in front of it. repair_design
+# is not used here: with some nets extracted and new ones estimated it put a
+# buf_1 in front of a 900 um BIST net that the slow corner then read at 2 ns.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -31,7 +40,82 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(HOOKS_DIR)/route_layers.tcl
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15 -verbose
+
+set report [open $::env(REPORTS_DIR)/6_0_eco_limits_before.rpt]
+set pins {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    lappend pins $pin_name
+  }
+}
+close $report
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set upsized {}
+set buffered 0
+foreach pin_name [lsort -unique $pins] {
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    puts "ECO no instance for $pin_name, left as it is"
+    continue
+  }
+  set iterm [$inst findITerm [file tail $pin_name]]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+
+  # SRAM OUTPUT
+  if {[[$driver_inst getMaster] isBlock]} {
+    set loads {}
+    foreach load [[$driver getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    set box [$driver_inst getBBox]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - $halo - 2 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + $halo + 2 * $dbu}]
+    }
+    insert_buffer -net [[$driver getNet] getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr buffered
+    continue
+  }
+
+  # STRONGER DRIVER
+  set name [$driver_inst getName]
+  if {[lsearch -exact $upsized $name] >= 0} continue
+  if {![regexp {^(.*_)(\d+)$} [[$driver_inst getMaster] getName] -> family strength]} continue
+  set choice ""
+  set steps 0
+  foreach size {1 2 4 8 16} {
+    if {$size <= $strength || $steps == 2} continue
+    if {[[ord::get_db] findMaster $family$size] ne "NULL"} {
+      set choice $family$size
+      incr steps
+    }
+  }
+  if {$choice eq ""} {
+    puts "ECO $name ([[$driver_inst getMaster] getName]) has no stronger size, left as it is"
+    continue
+  }
+  replace_cell $name $choice
+  lappend upsized $name
+}
+puts "ECO [llength $upsized] drivers upsized, $buffered SRAM output pins buffered"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 set changed {}
