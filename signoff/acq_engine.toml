@@ -17,6 +17,12 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# DECKS
+# The kit's extra rules took over 90 minutes a deck on this die; the release
+# leaves them out above 10,000 cells, and the whole run does the same.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

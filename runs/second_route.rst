@@ -1,0 +1,95 @@
+Second route: calibrated estimates and register sites
+=====================================================
+
+The first route missed the electrical check on 42 pins (``first_route.rst``).
+Two causes were found, and both were fixed in the flow before the second
+route.
+
+Wire capacitance estimate
+-------------------------
+
+``scripts/compare_rc.tcl`` (``make compare-rc``) compares the flow's
+placement estimate of every net's wire capacitance with the sign-off
+extraction of the first route. With the platform's correlation values the
+estimate was low, most of all on long nets::
+
+    RC COMPARE estimate    0 to    5 fF: 28129 nets, ratio 1.076, median 1.026, 90th percentile 1.511
+    RC COMPARE estimate    5 to   20 fF:  8481 nets, ratio 1.100, median 1.096, 90th percentile 1.347
+    RC COMPARE estimate   20 to   50 fF:  3528 nets, ratio 1.115, median 1.110, 90th percentile 1.387
+    RC COMPARE estimate   50 to 9999 fF:  2931 nets, ratio 1.187, median 1.165, 90th percentile 1.553
+
+Sign-off reads the extraction's capacitance times 1.12 at the slow corner, so
+a net estimated at the limit was read up to 1.7 times over it. The bins above
+come from a one-off comparison with the same bins, made before
+``compare_rc.tcl`` was written. The committed script, run on the same
+routed design with ``flow/layer_rc.tcl`` in place, gives::
+
+    RC COMPARE estimate   50 to 9999 fF:  3368 nets, estimated 367.3 pF, extracted 364.5 pF, ratio 0.992, median 0.966, 90th percentile 1.296
+
+``flow/layer_rc.tcl`` scales the platform's wire capacitance by 1.19 and
+takes the kit's cut resistances (20 ohm for Via1 to Via4). Repair now aims
+30% under the capacitance limits and 25% under the slew limits
+(``CAP_MARGIN``, ``SLEW_MARGIN``), which covers the 1.12 and one net in ten
+above the estimate.
+
+Register sites
+--------------
+
+The placer had pulled the SRAM read capture flip-flops and the port buffers
+towards their fanout. ``u_grid_ram1``'s ``A_DOUT[21]`` drove a wire of
+286 um to its repeater, and ``bist_dout[62]``'s ``sg13g2_buf_1`` sat 1,397 um
+from its pin. ``flow/register_sites.tcl`` (before resizing) now moves:
+
+- the 448 read capture flip-flops to the rows just outside the halo, in
+  front of their DOUT pins;
+- the 399 port buffers beside their pins, and the 80 output registers that
+  drive a port alone (with the mux that holds their value) behind them.
+
+The chains are then stitched again in the new order. The read paths gain
+most: their slack at the slow corner rose from +0.50 to +0.88 ns.
+
+Trial route
+-----------
+
+The trial (``make finish FLOW_DIR=build/flow_v2``, eight threads) ran the
+committed flow of ``aa65649`` with the RTL of ``14b815b``.
+
+=========================== ====================== ======================
+figure                      first route            trial route
+=========================== ====================== ======================
+resizer buffers, placement  826                    871
+hold buffers at the tree    255 (19 on SRAMs)      218 (18 on SRAMs)
+global route overflow       0                      0
+router violations           0                      0
+setup WNS, slow             +0.498 ns              +0.885 ns
+hold WNS, fast              +0.044 ns              +0.017 ns
+clock skew (sign-off)       0.272 ns               0.485 ns
+port skew                   0.180 ns               0.247 ns
+clock slew, typical         57 ps                  98 ps
+electrical, pins over       42                     3
+=========================== ====================== ======================
+
+The three pins left are SRAM inputs of ``u_grid_ram0`` just over their
+0.595 ns slew limit at the slow corner::
+
+    slew/func/slow_1p08V_125C: 3 pins over; worst u_grid_ram0/u_macro/A_ADDR[2] 0.6102 ns (at most 0.5952), u_grid_ram0/u_macro/A_DIN[27] 0.5958 ns (at most 0.5952)
+
+The clock tree grew with the new sites. The register arrivals at the slow
+corner now spread over 0.483 ns (``scripts/check_clock.tcl``, limit 0.5),
+against 0.267 ns before, because the capture flip-flops along the macro rows
+and the output registers at the west edge lie far from the trunk. Hold at the
+fast corner kept +0.017 ns.
+
+ECO stage
+---------
+
+The last misses are mended on the routed database by ``make eco``, a flow
+variant: ``flow/eco_extract.tcl`` extracts the design with the kit's rules at
+the slow corner's capacitance, and ``flow/eco.tcl`` swaps each driver of a
+pin over its limit two sizes up, or buffers an SRAM output pin in front of
+its halo, then places and routes only the changed nets and streams the GDS.
+A first version ran ``repair_design`` on the first route. It mended the port
+buffers but put a ``sg13g2_buf_1`` in front of a 900 um BIST mask net, which
+sign-off then read at 1.96 ns, and it left the SRAM outputs alone, because
+``repair_design`` does not repair a macro's output pin. That version was
+replaced.
