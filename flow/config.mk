@@ -37,6 +37,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/outline.tcl
 export TARGET_UTILIZATION = 53
+# Outline fixed at RTL freeze: the logic area of the frozen RTL's synthesis,
+# which gives a die of 3659.52 x 1220.94 um
+export LOGIC_AREA_UM2 = 498949
 export MAKE_TRACKS = $(HOOKS_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS_DIR)/macros.tcl

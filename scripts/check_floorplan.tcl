@@ -32,6 +32,10 @@ puts [format "FLOORPLAN die %.2f x %.2f um, ratio %.3f" $width $height $ratio]
 if {abs($ratio - 3.0) > 0.03} {
   lappend failures [format "die ratio %.3f is not 3:1" $ratio]
 }
+# Fixed at RTL freeze
+if {[$die dx] != round(3659.52 * $dbu) || [$die dy] != round(1220.94 * $dbu)} {
+  lappend failures [format "die %.2f x %.2f um is not the frozen 3659.52 x 1220.94 um" $width $height]
+}
 
 # UTILIZATION
 # Cells and macros over the core. The outline was sized for 53% at synthesis,
