@@ -21,9 +21,15 @@ CI placement, clean clone           detailed placement +0.47     0        --    
 (at global route)
 ``first_route``, sign-off timing    GDS                +0.498    0        +0.044      0        0      620,890 um2
 with extracted parasitics
+``second_route`` trial, sign-off    GDS                +0.885    0        +0.017      0        0      --
+timing, before the ECO
+``second_route`` release, whole     GDS after the ECO  +0.654    0        +0.005      0        0      625,273 um2, 54.7%
+sign-off (SIGNOFF PASS)
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
 Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``,
-``first_route.rst`` (picture ``routed.png``),
+``first_route.rst``, ``second_route.rst`` (picture ``routed.png``, the
+release run's ECO result, reduced with ImageMagick), ``signoff.csv`` (the
+release run's recorded figures),
 ``cts_trial.rst`` (its routed picture is ``routed_trial.png``, reduced with
 ImageMagick from the flow's image).

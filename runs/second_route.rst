@@ -93,3 +93,56 @@ buffers but put a ``sg13g2_buf_1`` in front of a 900 um BIST mask net, which
 sign-off then read at 1.96 ns, and it left the SRAM outputs alone, because
 ``repair_design`` does not repair a macro's output pin. That version was
 replaced.
+
+Release run
+-----------
+
+``make signoff NUM_CORES=6`` ran from a clean clone, with ``build/`` empty,
+in about 2 h 5 min. The flow stages ran at commit ``3a65e71`` (the frozen RTL);
+the commits up to ``e1b939d`` that arrived before the ECO and sign-off steps
+changed only the ECO scripts, the Makefile's picture target, the sign-off
+configuration and documents. The placed outline was 3659.52 x 1220.94 um,
+which ``LOGIC_AREA_UM2`` now fixes.
+
+The own checks passed::
+
+    XCHECK PASS
+    FLOORPLAN utilization 54.7% (2423473 um2 of 4428740 um2)
+    FLOORPLAN PASS
+    SCAN CHECK PASS 3693 scan flip-flops on 8 chains, lengths 503 503 502 502 502 502 502 177
+    SCAN FLUSH PASS 8 chains shifted a 72-bit marked pattern, no macro enable during shift
+    ECO before: 3 pins over their slew or capacitance limits
+    ECO 3 drivers upsized, 0 SRAM output pins buffered
+    CLOCK CHECK slow clk_core: insertion 2.174 ns mean, 1.935 to 2.318 ns, spread 0.383 ns
+    CLOCK CHECK slow SRAMs: insertion 1.233 ns mean, 1.182 to 1.292 ns, advance 0.941 ns (plan 0.70 to 1.20)
+    CLOCK CHECK fast clk_core: insertion 0.969 ns mean, 0.864 to 1.088 ns, spread 0.224 ns
+    CLOCK CHECK fast SRAMs: insertion 0.552 ns mean, 0.531 to 0.573 ns, advance 0.418 ns (plan 0.25 to 0.60)
+    CLOCK CHECK PASS
+
+The whole sign-off run on the ECO's result passed::
+
+    SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+====================== ========== ========== =========== ==========
+corner                 func setup func hold  shift setup shift hold
+====================== ========== ========== =========== ==========
+slow, 1.08 V, 125 C    +0.654 ns  +0.160 ns  +17.353 ns  +0.160 ns
+typical, 1.2 V, 25 C   +2.140 ns  +0.068 ns  +19.825 ns  +0.068 ns
+fast, 1.32 V, -40 C    +2.968 ns  +0.005 ns  +21.196 ns  +0.005 ns
+====================== ========== ========== =========== ==========
+
+- DRC: 0 markers from the kit's 590 main rules; the extra rules and density
+  were not run. LVS: 0 opens, 0 shorts, 0 faults at the macros' edges.
+- Routing 0 violations, antenna 0 nets, electrical 0 pins over (worst slew
+  ``u_corr_ram1/u_macro/A_DIN[53]`` 0.590 ns of 0.595, worst capacitance
+  ``input3293/X`` 285 fF of 300).
+- Clock skew 0.394 ns, port skew 0.153 ns, clock slew 99.5 ps at typical.
+- Power 50.21 mW on the workload at typical (macros 21.06, clock 12.69,
+  leakage 0.014 mW). Static IR drop 0.098% on VDD and 0.096% on VSS from the
+  chip-grid feed points.
+- Coverage 97.1% of lines and 95.6% of branches; mutants 26 of 30 and 18 of
+  20 in control logic. Gate-level simulation 18 of 18 and the RTL-to-netlist
+  check (3,842 registers) pass.
+
+The figures are in ``signoff.csv``. Hold at the fast corner is the thin
+margin: +5 ps, where the flow's own estimate after the tree was +50 ps.
