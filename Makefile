@@ -57,12 +57,13 @@ ECO = $(ORFS) FLOW_VARIANT=eco ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/li
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_0_eco_input.spef $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	cp $(FLOW_DIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
-	cp $(FLOW_DIR)/$(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
+	cp $(FLOW_DIR)/$(RESULTS)/3_place.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
 	cp $(FLOW_DIR)/$(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	test -s $(ECO_RESULTS)/6_0_eco_input.spef
+	test -s $(ECO_RESULTS)/6_0_eco_slow.spef
+	test -s $(ECO_RESULTS)/6_0_eco_fast.spef
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -1,18 +1,35 @@
 # Repairs the slew and capacitance limits that the routed design still
-# breaks once extracted. Only new and resized cells move, and only the nets
-# on their pins are routed again.
+# breaks once extracted, and its hold margin. Only new and resized cells
+# move, and only the nets on their pins are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# From eco_extract.tcl at the slow corner's maximum capacitance, in a session
-# of its own, because extraction drops the router's patches from the
-# database that it runs on.
+# From eco_extract.tcl at each corner's capacitance, in a session of its
+# own, because extraction drops the router's patches from the database that
+# it runs on.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_input.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
 }
+
+# CONSTRAINTS ON THE EXTRACTED TREE
+# The design comes with the placed design's constraints, and the port budgets
+# are set again here from the extracted clock arrivals, as sign-off sets
+# them. Those of the routed design name a reference register chosen from
+# estimated arrivals, which left the fast corner's port hold 40 ps better
+# than sign-off found it.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+
+proc report_hold {stage} {
+  foreach corner {slow fast} {
+    puts [format "ECO %s: %s hold WNS %.3f ns, setup WNS %.3f ns" $stage $corner \
+      [sta::worst_slack -min -corner $corner] [sta::worst_slack -max -corner $corner]]
+  }
+}
+report_hold before
 
 # Limits broken at the flow's corners, as report_check_types lists them.
 # Fanout is left out: the flow counts antenna diodes as loads, and sign-off
@@ -116,6 +133,12 @@ foreach pin_name [lsort -unique $pins] {
   lappend upsized $name
 }
 puts "ECO [llength $upsized] drivers upsized, $buffered SRAM output pins buffered"
+
+# HOLD
+# The flow's hold margin of 50 ps came out as 5 ps once extracted, so hold is
+# repaired here again against the extraction, with 40 ps to spare.
+repair_timing -hold -hold_margin 0.04 -verbose
+report_hold "after repair"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 set changed {}
