@@ -25,11 +25,13 @@ with extracted parasitics
 timing, before the ECO
 ``second_route`` release, whole     GDS after the ECO  +0.654    0        +0.005      0        0      625,273 um2, 54.7%
 sign-off (SIGNOFF PASS)
+``second_route``, ECO with hold     GDS after the ECO  +0.654    0        +0.024      0        0      625,306 um2, 54.7%
+repair, whole sign-off (PASS)
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
 Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``,
 ``first_route.rst``, ``second_route.rst`` (picture ``routed.png``, the
 release run's ECO result, reduced with ImageMagick), ``signoff.csv`` (the
-release run's recorded figures),
+recorded figures of the ECO with hold repair),
 ``cts_trial.rst`` (its routed picture is ``routed_trial.png``, reduced with
 ImageMagick from the flow's image).

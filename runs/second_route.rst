@@ -144,5 +144,46 @@ fast, 1.32 V, -40 C    +2.968 ns  +0.005 ns  +21.196 ns  +0.005 ns
   20 in control logic. Gate-level simulation 18 of 18 and the RTL-to-netlist
   check (3,842 registers) pass.
 
-The figures are in ``signoff.csv``. Hold at the fast corner is the thin
-margin: +5 ps, where the flow's own estimate after the tree was +50 ps.
+Hold at the fast corner was the thin margin: +5 ps, on the input port
+register ``u_bist_bus/west_bm[3]``, where the flow's own estimate after the
+tree was +50 ps.
+
+Hold repair in the ECO
+----------------------
+
+The port budgets of the routed design's SDC refer to a register that the
+flow chose from estimated clock arrivals, and at the fast corner that
+register was clocked about 40 ps away from the extracted mean that sign-off
+uses. The ECO now loads the placed design's constraints, reads one SPEF a
+corner (the nominal extraction times 1.12 and 0.88), sources the SDC again
+so that the budgets follow the extracted tree, and repairs hold to 40 ps.
+Its own timing of the release run's routed design then matched sign-off
+before any change::
+
+    ECO before: slow hold WNS 0.162 ns, setup WNS 0.653 ns
+    ECO before: fast hold WNS 0.006 ns, setup WNS 2.970 ns
+    ECO 3 drivers upsized, 0 SRAM output pins buffered
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    ECO after repair: fast hold WNS 0.050 ns, setup WNS 2.970 ns
+
+``make eco`` and the whole sign-off were then run at ``d917ed9`` on the
+release run's routed design (copied, with its synthesis netlist and
+placed constraints, into ``build/flow_rel``)::
+
+    signoff run signoff/acq_engine.toml -D results=build/flow_rel/results/ihp-sg13g2/acq_engine/eco -j 8 --record
+    SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+====================== ========== ========== =========== ==========
+corner                 func setup func hold  shift setup shift hold
+====================== ========== ========== =========== ==========
+slow, 1.08 V, 125 C    +0.654 ns  +0.182 ns  +17.353 ns  +0.182 ns
+typical, 1.2 V, 25 C   +2.140 ns  +0.087 ns  +19.825 ns  +0.087 ns
+fast, 1.32 V, -40 C    +2.968 ns  +0.024 ns  +21.196 ns  +0.024 ns
+====================== ========== ========== =========== ==========
+
+Every other figure is that of the release run (DRC 0, LVS clean, electrical
+0 pins over, IR 0.098%, 50.21 mW, clock check as above). ``signoff.csv``
+holds this run's figures. The worst hold path is now internal
+(``u_list/word_valid`` to ``u_doppler/power_valid``, +24 ps), which the
+ECO's own timing read above its 40 ps margin, so its fast-corner hold is
+still about 20 ps more hopeful than sign-off's on some paths.

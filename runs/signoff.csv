@@ -1,11 +1,11 @@
 name,figure,value
 acq_engine,bench_cycles_per_pass,115561
-acq_engine,cell_area_um2,625273
+acq_engine,cell_area_um2,625306
 acq_engine,core_area_um2,4.42874e+06
 acq_engine,die_area_um2,4.46805e+06
 acq_engine,excepted_endpoints,2000
 acq_engine,exceptions,16
-acq_engine,hold_slack_ns,0.0051
+acq_engine,hold_slack_ns,0.0241
 acq_engine,max_delays_ns,79.093
 acq_engine,period_ns,9.433
 acq_engine,power_mw,50.207

@@ -13,9 +13,12 @@ AHB-Lite.
 The release run (`make signoff` from a clean clone, `runs/second_route.rst`)
 gave **SIGNOFF PASS**: 29 checks passed at the slow, typical and fast
 corners in both modes, with DRC, LVS, gate-level simulation, equivalence,
-power and IR drop. Its recorded figures are in `runs/signoff.csv`. The kit's
-extra DRC rules and the density rules were not run (the release leaves them
-out above 10,000 cells), and hold at the fast corner has only 5 ps to spare.
+power and IR drop. Hold at the fast corner had only 5 ps to spare there, so
+the ECO stage now also repairs hold from a fast-corner extraction. That ECO
+and a second whole run on the release run's routed design gave SIGNOFF PASS
+again with +24 ps of hold; its recorded figures are in `runs/signoff.csv`.
+The kit's extra DRC rules and the density rules were not run (the release
+leaves them out above 10,000 cells).
 
 ## Targets
 
@@ -25,7 +28,7 @@ out above 10,000 cells), and hold at the fast corner has only 5 ps to spare.
 | bit-exact results | against the reference model | 13 of 13 bench items, 18 of 18 gate-level | release run |
 | setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | +0.654 ns func, +17.353 ns shift | release run |
 | setup at typical and fast | | +2.140 and +2.968 ns func | release run |
-| hold, all corners | 50 ps uncertainty | +0.005 ns at fast, +0.068 typical, +0.160 slow (both modes) | release run |
+| hold, all corners | 50 ps uncertainty | +0.024 ns at fast, +0.087 typical, +0.182 slow (both modes) | ECO with hold repair, `runs/signoff.csv` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | release run, after the ECO stage |
 | SRAM clock advance (plan) | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.941 ns and 0.418 ns | `scripts/check_clock.tcl`, release run |
 | register arrival spread (plan) | at most 0.5 ns | 0.383 ns slow, 0.224 ns fast | `scripts/check_clock.tcl`, release run |
@@ -40,7 +43,7 @@ out above 10,000 cells), and hold at the fast corner has only 5 ps to spare.
 | equivalence | netlist against synthesis and RTL | 3,693 and 3,842 registers proved | release run |
 | routing and antennas | no violation | 0 and 0 | release run |
 | DRC and LVS | no violation | 0 markers (main rules), 0 opens, 0 shorts | release run |
-| sign-off at slow and fast | SIGNOFF PASS | SIGNOFF PASS | release run, `runs/signoff.csv` |
+| sign-off at slow and fast | SIGNOFF PASS | SIGNOFF PASS | release run, and the ECO with hold repair (`runs/signoff.csv`) |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
 first synthesis gave 39,512 cells (candidate list 9,944), and the Doppler unit
@@ -57,10 +60,11 @@ fixed with it: 3659.52 x 1220.94 um, 4,468,054 um2 (`LOGIC_AREA_UM2` in
 
 ## Open items
 
-- Hold at the fast corner passes by 5 ps. The flow's estimate after the tree
-  read +50 ps, so its hold margin does not carry through to extraction. A
-  hold repair in the ECO stage, from a fast-corner extraction, is the next
-  step.
+- Hold at the fast corner passes by 24 ps after the ECO's repair to 40 ps.
+  On some internal paths the ECO's timing is still about 20 ps more hopeful
+  than sign-off's. The full `make signoff` from a clean clone has been run
+  with the ECO before its hold repair; with it, only the ECO and the
+  sign-off were run, on that clone's routed design.
 - The kit's extra DRC rules and the density rules have not been run on a
   routed design; on the first route the extra decks ran over 90 minutes each
   and were stopped.
