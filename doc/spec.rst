@@ -326,7 +326,9 @@ The slow-corner read takes 7.35 ns (1P) and 7.48 ns (2P), 7.72 ns and
 7.86 ns with the 5% derate, of the 9.433 ns period. With 0.28 ns of
 uncertainty and about 0.1 ns of flip-flop setup, the 2P read leaves about
 1.2 ns for wire and clock skew, so every DOUT bit is captured by a flip-flop
-inside the memory wrapper with no logic in front of it. The macro inputs need
+inside the memory wrapper with no logic in front of it. Placement keeps each
+capture flip-flop in the rows just outside the macro's halo, in front of its
+pin. The macro inputs need
 0.85 to 1.05 ns of hold at the slow corner (0.34 to 0.41 ns at fast). The
 clock tree puts the macros' clock pins about 0.9 ns ahead of the flip-flops
 at the slow corner (0.4 ns at fast), which covers that hold without a delay
@@ -337,7 +339,9 @@ inputs keep more than 7 ns for setup.
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered at the edge of the block. The budgets outside the
+Every port is registered at the edge of the block. Port buffers are placed
+beside their pins, and so is each output register that drives its port
+alone. The budgets outside the
 block are 3.8 ns for the sample stream, 4.7 ns for the candidate stream and the
 BIST bus, 9 ns for AHB-Lite and ``irq``, and 40% of the clock's period for
 every other port. Inside the block a registered input has 9.433 - 3.8 -
