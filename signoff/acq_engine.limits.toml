@@ -95,3 +95,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_cycles_per_pass"
 max = 125000
+
+# OUTLINE
+# Fixed at RTL freeze: 3659.52 x 1220.94 um, 53% utilization at first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 4468100
