@@ -70,7 +70,9 @@ module bist_bus (
   end
 
   // ROW STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each row keeps its own copy. Merged, one register drove all seven macros
+  // through repair buffers and left the far DIN pins 5 ps inside their slew limit.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       north_bist_en <= 1'b0;
       south_bist_en <= 1'b0;
@@ -80,7 +82,7 @@ module bist_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     north_bist_wen <= west_wen;
     north_bist_ren <= west_ren;
     north_bist_addr <= west_addr;
