@@ -752,7 +752,7 @@ module acq_engine_tb;
   // TEST: STALLS
   task automatic test_stalls();
     if (seed % 2 == 1) begin
-      load_case("prn07_strong");
+      load_case("prn13_bright");
     end else begin
       load_case("prn28_mid");
       set_threshold_factor(8'd0);

@@ -53,6 +53,10 @@ CASES = [
     # neighbours in the tenth, while no single period does. Sixteen summed
     # periods spread far less than one, so 4 times the mean is enough.
     Case("prn11_sixteen", 11, 16, 1500, -1, -240.0, 48.0, 42, 64, 11006),
+    # A strong peak with no residual Doppler and its carrier near the I axis.
+    # re(Y0) at the peak is above 256, so its power is above 2^16 and reaches
+    # the grid unsaturated only because GRID_SHIFT 45 (k = -1) halves it.
+    Case("prn13_bright", 13, 1, 300, 2, 0.0, 59.0, 45, 160, 13002),
 ]
 
 
