@@ -10,18 +10,84 @@ interface document.
 Views
 -----
 
-=========== ===============================================================
-view        content
-=========== ===============================================================
-GDS         the routed layout, standard cells and the seven SRAM macros
-LEF         the abstract: outline, pins, and obstructions on Metal1 to Metal5
-Liberty     timing views at slow, typical and fast
-netlist     the final Verilog netlist with scan
-SPEF        parasitics at each corner's RC
-SDC         one file per mode, ``func`` and ``shift``
-=========== ===============================================================
+``make views`` builds the views into ``build/views`` from the signed-off
+result of ``make signoff``, and ``make view-check`` checks the timing views
+against the routed block. None of them is committed.
 
-``make views`` builds them from a clean checkout. None of them is committed.
+============================ ==============================================
+file                         content
+============================ ==============================================
+``acq_engine.gds``           the routed layout as signed off, standard
+                             cells and the seven SRAM macros
+``acq_engine.lef``           the abstract: outline, pins with antenna
+                             figures, obstructions on Metal1 to Metal5
+``acq_engine_<corner>.lib``  timing model at ``slow_1p08V_125C``,
+                             ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``acq_engine_<corner>.spef`` parasitics at the corner's RC (max, nominal,
+                             min)
+``acq_engine.v``             the final netlist with scan, without fillers,
+                             decaps and antenna diodes
+``acq_engine_physical.v``    the final netlist with every cell and the
+                             supply connections
+``acq_engine_func.sdc``,     the block's constraints, one file per mode,
+``acq_engine_shift.sdc``     as signed off
+============================ ==============================================
+
+Each timing model is written in a session of its own, with only its corner's
+libraries loaded, from the routed database and that corner's extraction. The
+kit's extraction rules hold one nominal model, so the capacitance is scaled
+by 1.12 at rc max (slow) and 0.88 at rc min (fast). The models are written
+from the functional constraints without ``set_driving_cell`` and with no
+output load, because the tool would count both into every arc. The fast SRAM
+views in the kit are at -55 C, the only fast ones it has, and the fast model
+is built with them.
+
+The models describe the functional mode, with ``scan_mode`` and ``scan_en``
+held low, so those two ports and the unused AHB-Lite inputs have no arcs.
+Every figure is taken at the block's own pins. Setup and hold of an input
+are counted from the clock at the block's clock pin, and the clock-to-output
+delay of an output includes the block's clock insertion. The chip's clock
+tree therefore balances against the insertion below, and not against zero.
+An output's delay is a table over the capacitance on its net, and the pin's
+capacitance is that of the block's own wire, which the chip's timing adds to
+its own load.
+
+Note that the models carry no OCV derate. The tool leaves out
+``set_timing_derate``, so the chip's derate reaches the clock-to-output arcs
+like those of any cell, but not the setup and hold figures of the inputs.
+``make view-check`` prints, for each clock, the largest share that the
+block's own 5% derate adds to the setup or hold figure of an input. The chip
+must hold that share as extra margin on the block's inputs.
+
+The check reads each model and the abstract back into a top of their own,
+times every port there with the same constraints, and compares the result
+with the routed block and its SPEF at the same corner. It fails on any port
+figure that differs by more than 2% or 10 ps, whichever is larger, on a pin
+that the LEF, the Liberty and the block do not all have, and on a missing
+file. It prints ``VIEW CHECK PASS`` only when all three corners pass.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The figures come from the release run's models (``min_clock_tree_path`` and
+``max_clock_tree_path`` at the clock pins, printed by ``make view-check``).
+
+**To be filled** from the release run.
+
+=========== ================= ================ ================ ================
+clock       corner            insertion min    insertion max    derate share
+=========== ================= ================ ================ ================
+clk_core    slow_1p08V_125C   to be filled     to be filled     to be filled
+clk_core    typ_1p20V_25C     to be filled     to be filled     to be filled
+clk_core    fast_1p32V_m40C   to be filled     to be filled     to be filled
+clk_fab     slow_1p08V_125C   to be filled     to be filled     to be filled
+clk_fab     typ_1p20V_25C     to be filled     to be filled     to be filled
+clk_fab     fast_1p32V_m40C   to be filled     to be filled     to be filled
+=========== ================= ================ ================ ================
+
+The minimum on ``clk_core`` is that of the SRAM clock pins, which the tree
+puts about 0.9 ns ahead of the flip-flops at the slow corner and 0.4 ns at
+the fast one.
 
 Outline and pins
 ----------------
@@ -45,14 +111,60 @@ horizontal TopMetal2 strap of each supply at least every 200 um, VDD from
 TopMetal1 strap of its supply that it crosses. A sparser chip grid must be
 checked again with its own feed points.
 
+Fill and design rules
+---------------------
+
+The block has no metal fill, only filler cells in its rows. The chip's fill
+must cover the block's area on every layer, and the chip's density rules
+must be run over it. The kit's extra DRC rules were not run on the block
+either, because the release leaves them out above 10,000 cells. The chip's
+run of those rules must cover the block's area on the merged layout.
+
+Antennas
+--------
+
+Each signal pin in the LEF carries the antenna figures of its net inside the
+block, summed from the kit's LEF data of the connected cells and stated on
+the pin's layer.
+
+=================== ========================================================
+statement           sum over the pin's net inside the block
+=================== ========================================================
+ANTENNAGATEAREA     gate area of the cell inputs
+ANTENNADIFFAREA     diffusion area of the driver and of any antenna diode
+=================== ========================================================
+
+Inputs therefore carry gate area and, without a diode inside, no diffusion
+area, so a long chip wire to an input must be protected at the chip. Outputs
+carry their driver's diffusion. The LEF gives no metal area. The block's own
+wire from a pin to its port buffer or register is short, since those cells
+are placed beside their pins, but the chip's check does not see it. The
+block's own nets passed the flow's antenna check. Nets that cross its edge
+can be judged only at the chip, and the chip's check must run on the merged
+layout with the kit's antenna deck.
+
 Clocks and resets
 -----------------
 
 ``clk_core`` runs at up to 106 MHz and ``clk_fab`` at up to 50 MHz, with no
-phase relation between them. ``rst_core_n`` may be asserted at any time and is
-synchronized inside. ``rst_fab_n`` is the AHB-Lite HRESETn and must be
-released in step with ``clk_fab``. Either domain may be reset alone; the
-interface document gives what each reset does to a running search.
+phase relation between them.
+
+``rst_core_n`` may be asserted at any time, asynchronously, and is released
+through a two-flop synchronizer in ``clk_core``. The engine leaves reset at
+the second rising ``clk_core`` edge after ``rst_core_n`` rises, and samples
+its inputs from the third edge on.
+
+``rst_fab_n`` is the AHB-Lite HRESETn. It is taken directly by the
+``clk_fab`` registers and must be released in step with ``clk_fab``, since
+its release is timed as recovery and removal (setup and hold against
+``clk_fab`` in the timing models). A transfer in the first ``clk_fab`` cycle
+after the release is served.
+
+Either domain may be reset alone. A reset of ``clk_core`` loses the running
+search, which is then reported as LOST_TO_RESET, and a START is refused until
+STATUS.CORE_RESET reads 0. A reset of ``clk_fab`` leaves the search running.
+The interface document (sections Resets and Command crossing) gives the
+details.
 
 Port timing
 -----------
@@ -71,19 +183,60 @@ AHB-Lite and ``irq``            9.0 ns
 scan and other ports            40% of the period
 =============================== ====================
 
+The SDC files name that mean arrival through a reference register that the
+sign-off tool's procedures pick when the file is read. They are read with
+the block's own netlist and SPEF, and are not constraints for the chip.
+
+Sample stream
+-------------
+
+The engine takes exactly 2,048 beats of ``smp_data`` per 4 ms period, in
+frames of 512 beats, and the stream has no frame marker. The snapshot buffer
+must present the first beat of a period as the first beat after a START.
+After an abort, a BIST abort or a reset of ``clk_core``, the buffer must be
+restarted at a period boundary before the next START. A buffer that goes on
+from where it stopped shifts every code delay of the next search by its
+offset. ``smp_valid`` may be low in any cycle. The interface document
+(section Sample stream) gives the handshake.
+
 BIST
 ----
 
 The chip's BIST controller reaches all seven macros through the BIST bus on
-the west edge. It raises ``bist_en`` at least one cycle before its first
-access and lowers it one cycle after its last. Read data return five cycles
-after the access is sampled. A running search is aborted by ``bist_en``, and
-the next search rebuilds its code spectrum.
+the west edge. ``bist_sel`` picks the macro port, as the interface document
+lists it (section BIST bus).
+
+- The controller raises ``bist_en`` at least one cycle before its first
+  access and lowers it at least one cycle after its last. An access is
+  dropped unless ``bist_en`` is high at the edge that samples it and at the
+  edges before and after it.
+- An access sampled at ``clk_core`` edge ``n`` reaches the macro at edge
+  ``n + 2``. Read data appear on ``bist_dout`` after edge ``n + 5`` and stay
+  until the next read. A 32-bit port returns its word in bits 31:0, with
+  bits 63:32 zero.
+- ``bist_en`` is sampled from the third ``clk_core`` edge after
+  ``rst_core_n`` rises. With ``bist_en`` already high, the first access taken
+  is the one sampled at the fourth edge.
+- ``bist_sel`` may change between accesses without a gap.
+
+A running search ends BIST_ABORTED when ``bist_en`` rises. A START while
+``bist_en`` is high, or within two cycles after it falls, ends at once
+BIST_ABORTED. ``bist_en`` clears the stored code spectrum, so the next search
+rebuilds it, and the snapshot buffer must be restarted before that search.
 
 Scan
 ----
 
 Scan is full, with eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
-``clk_core`` and ``scan_in[7]`` to ``scan_out[7]`` on ``clk_fab``. Hold
-``scan_mode`` high for every test, and ``scan_en`` high while shifting. Both
-clocks shift at 25 MHz. Shifting never accesses a memory.
+``clk_core`` and ``scan_in[7]`` to ``scan_out[7]`` on ``clk_fab``.
+
+- Hold ``scan_mode`` high for every test. It bypasses the reset synchronizer
+  and clears the stored code spectrum.
+- Hold ``scan_en`` high while shifting. Every clock gate is then open and
+  every macro is held idle, so shifting never accesses a memory.
+- Both clocks shift at 25 MHz, as the ``shift`` SDC constrains them.
+- The outputs carry shift data while shifting. After ``scan_en`` falls, both
+  domains must be reset before the block is used again.
+
+The timing models cover the functional mode only. Shift timing at the chip
+is checked with the block's netlist, its SPEF and the ``shift`` SDC.
