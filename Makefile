@@ -44,30 +44,100 @@ bench:
 early: check
 	signoff run signoff/acq_engine.toml --early $(FLOW_DIR)/$(RESULTS)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
 
+# Mutants that survive the bench, proved unable to change their unit's ports
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutants/prove.sh
+
 # CI: every landing
-ci: model-check xcheck bench early
+ci: model-check xcheck mutant-proofs bench early
 
 # ECO ON THE ROUTED DATABASE
-# A variant of the flow that takes the routed design, repairs the limits that
-# extraction shows, routes the changes and streams the GDS again. The run
-# target hides a failing script, so its output is removed first and tested.
+# A variant of the flow that takes the routed design, repairs the limits and
+# the hold margin that extraction shows, routes the changes and streams the
+# GDS again. Each round's result is extracted and timed one corner a session,
+# and a second round mends what the first one's estimates missed. The run
+# target hides a failing script, so each output is removed first and tested.
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/eco
-ECO = $(ORFS) FLOW_VARIANT=eco ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+ECO_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/eco
+ECO = $(ORFS) FLOW_VARIANT=eco ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules ECO_HOLD_TARGET_NS=0.04
+
+define eco_extract
+	$(ECO) ECO_DB=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
+	test -s $(ECO_RESULTS)/$(1)_slow.spef
+	test -s $(ECO_RESULTS)/$(1)_fast.spef
+	for corner in slow fast; do \
+	  $(ECO) ECO_DB=$(1) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$corner && \
+	  grep -q "^ECO TIMING $(1) $$corner:" $(ECO_REPORTS)/$(1)_timing_$$corner.rpt || exit 1; \
+	done
+endef
+
+define eco_round
+	$(ECO) ECO_DB=$(1) ECO_OUT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2)
+	test -s $(ECO_RESULTS)/$(2).odb
+endef
 
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_0_eco_*.spef $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	rm -f $(ECO_RESULTS)/6_*.spef $(ECO_RESULTS)/6_1_*.odb $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/6_*_timing_*.rpt
 	cp $(FLOW_DIR)/$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
 	cp $(FLOW_DIR)/$(RESULTS)/3_place.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
 	cp $(FLOW_DIR)/$(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	test -s $(ECO_RESULTS)/6_0_eco_slow.spef
-	test -s $(ECO_RESULTS)/6_0_eco_fast.spef
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_extract,6_0_eco_input)
+	$(call eco_round,6_0_eco_input,6_1_eco)
+	$(call eco_extract,6_1_eco)
+	$(call eco_round,6_1_eco,6_1_fill)
+	$(call eco_extract,6_1_fill)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO) do-6_report do-gds
+	cat $(ECO_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
+
+# HAND-OFF VIEWS
+# From the signed-off ECO result, one openroad session a corner, so that each
+# timing model sees only its own corner's libraries. The models are written
+# from a copy of the functional SDC without set_driving_cell, which
+# write_timing_model would count into every arc. The run target can hide a
+# failing script, so every view is tested.
+VIEWS_DIR = build/views
+VIEWS_WORK = build/views_work
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_SDC = $(abspath $(VIEWS_WORK))/acq_engine_func_undriven.sdc
+VIEWS_RUN = $(ECO) run VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(VIEWS_SDC)
+
+.PHONY: views view-check
+views:
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	sed '/^ *set_driving_cell /d' constraints/acq_engine_func.sdc > $(VIEWS_SDC)
+	! grep -q set_driving_cell $(VIEWS_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner && \
+	  test -s $(VIEWS_DIR)/acq_engine_$$corner.lib && test -s $(VIEWS_DIR)/acq_engine_$$corner.spef || exit 1; \
+	done
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract
+	test -s $(VIEWS_DIR)/acq_engine.lef
+	test -s $(VIEWS_DIR)/acq_engine.v
+	test -s $(VIEWS_DIR)/acq_engine_physical.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/acq_engine.gds
+	cp constraints/acq_engine_func.sdc constraints/acq_engine_shift.sdc $(VIEWS_DIR)/
+
+# Each corner is checked in two sessions, the routed block and then the model
+# in a top of its own. A failed step leaves no result, which the verdict
+# counts as a failure, and the target passes only on the verdict's PASS line.
+VIEW_CHECK_DIR = $(abspath $(VIEWS_WORK))/check
+VIEW_CHECK = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)
+VIEW_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/7_view_check.log
+
+view-check:
+	rm -rf $(VIEW_CHECK_DIR) $(VIEW_CHECK_LOG)
+	mkdir -p $(VIEW_CHECK_DIR)
+	-for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_CHECK) VIEW_CHECK_STEP=block CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=7_view_check_$${corner}_block; \
+	  $(VIEW_CHECK) VIEW_CHECK_STEP=model VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=7_view_check_$${corner}_model; \
+	done
+	$(VIEW_CHECK) VIEW_CHECK_STEP=verdict RUN_LOG_NAME_STEM=7_view_check
+	grep -q "^VIEW CHECK PASS" $(VIEW_CHECK_LOG)
 
 # Routed picture, reports/.../6_routed.png of the variant
 picture:
@@ -94,6 +164,8 @@ compare-rc:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_rc.tcl RUN_LOG_NAME_STEM=6_compare_rc
 
 # SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run
+# (SIGNOFF_ARGS=--release for the release bars)
+SIGNOFF_ARGS =
 .PHONY: signoff
 signoff: finish xcheck
 	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -101,4 +173,4 @@ signoff: finish xcheck
 	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
-	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) --record
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) --record $(SIGNOFF_ARGS)

@@ -2,7 +2,7 @@
 # breaks once extracted, and its hold margin. Only new and resized cells
 # move, and only the nets on their pins are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_input.odb 6_0_eco_input.sdc
+load_design $::env(ECO_DB).odb $::env(ECO_DB).sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # own, because extraction drops the router's patches from the database that
 # it runs on.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_DB)_$corner.spef
 }
 
 # CONSTRAINTS ON THE EXTRACTED TREE
@@ -35,13 +35,28 @@ report_hold before
 # Fanout is left out: the flow counts antenna diodes as loads, and sign-off
 # counts them as capacitance only.
 proc report_limits {stage} {
-  set file $::env(REPORTS_DIR)/6_0_eco_limits_$stage.rpt
+  set file $::env(REPORTS_DIR)/$::env(ECO_OUT)_limits_$stage.rpt
   report_check_types -max_slew -max_capacitance -violators > $file
   set count [llength [regexp -all -inline {VIOLATED} [read [set channel [open $file]]]]]
   close $channel
   puts "ECO $stage: $count pins over their slew or capacitance limits ($file)"
 }
 report_limits before
+
+# NOTHING TO MEND
+# A later round whose extraction shows no pin over its limits and hold
+# above the target passes the stage on as it is.
+set hold_target $::env(ECO_HOLD_TARGET_NS)
+set report [open $::env(REPORTS_DIR)/$::env(ECO_OUT)_limits_before.rpt]
+set over [llength [regexp -all -inline {VIOLATED} [read $report]]]
+close $report
+set hold_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {$over == 0 && $hold_worst >= $hold_target} {
+  puts [format "ECO nothing to mend: no pin over its limits, hold WNS %.3f ns" $hold_worst]
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
+  exit
+}
 
 # REPAIR
 # Each pin that the extraction puts over its slew or capacitance limit is
@@ -54,11 +69,17 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
+# Only the plain fillers come out. Decap cells stay where they are, since
+# they were placed before detailed routing and are clean there.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
 source $::env(HOOKS_DIR)/route_layers.tcl
 global_route -start_incremental
 
-set report [open $::env(REPORTS_DIR)/6_0_eco_limits_before.rpt]
+set report [open $::env(REPORTS_DIR)/$::env(ECO_OUT)_limits_before.rpt]
 set pins {}
 foreach line [split [read $report] "\n"] {
   if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
@@ -134,10 +155,46 @@ foreach pin_name [lsort -unique $pins] {
 }
 puts "ECO [llength $upsized] drivers upsized, $buffered SRAM output pins buffered"
 
-# HOLD
-# The flow's hold margin of 50 ps came out as 5 ps once extracted, so hold is
-# repaired here again against the extraction, with 40 ps to spare.
-repair_timing -hold -hold_margin 0.04 -verbose
+# HOLD FROM THE EXTRACTION
+# repair_timing estimates again the parasitics of the nets it examines, and
+# its estimate read the worst hold path 21 ps more hopeful than the
+# extraction, so it stopped short of the target. Each endpoint under the
+# target at either corner is first given a delay cell in front of its pin,
+# chosen from the extracted slack, where setup leaves room for it.
+set endpoints [dict create]
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_full_name [$path_end pin]]
+    set slack [expr {[$path_end slack] * 1e9}]
+    if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+      dict set endpoints $pin $slack
+    }
+  }
+}
+set hold_cells 0
+dict for {pin_name slack} $endpoints {
+  set pin [get_pins $pin_name]
+  set deficit [expr {$hold_target - $slack}]
+  set cell [expr {$deficit > 0.06 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+  set room [get_property $pin slack_max]
+  if {$room < 0.5} {
+    puts [format "ECO %s hold %.3f ns left, setup %.3f ns too close" $pin_name $slack $room]
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_$::env(ECO_OUT)_$hold_cells -net_name eco_hold_net_$::env(ECO_OUT)_$hold_cells
+  incr hold_cells
+}
+puts "ECO [dict size $endpoints] endpoints under the hold target, $hold_cells delay cells inserted"
+
+# HOLD BY REPAIR
+# Then repair_timing, for what the cells above did not reach. The new
+# buffers' nets are estimated until the next round's extraction.
+repair_timing -hold -hold_margin $hold_target -verbose
 report_hold "after repair"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -176,13 +233,13 @@ dict for {name net} $nets {
 }
 puts "ECO [dict size $nets] nets routed again"
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
@@ -192,5 +249,5 @@ check_placement -verbose
 # RESULT
 # New nets are estimated here; the sign-off extraction judges them.
 report_limits after
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
