@@ -163,9 +163,10 @@ supply-sources:
 compare-rc:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_rc.tcl RUN_LOG_NAME_STEM=6_compare_rc
 
-# SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run
-# (SIGNOFF_ARGS=--release for the release bars)
-SIGNOFF_ARGS =
+# SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run.
+# The run writes runs/signoff.csv; a release run (SIGNOFF_ARGS=--release)
+# applies the release bars and compares its figures with that record instead.
+SIGNOFF_ARGS = --record
 .PHONY: signoff
 signoff: finish xcheck
 	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -173,4 +174,4 @@ signoff: finish xcheck
 	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
-	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) --record $(SIGNOFF_ARGS)
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) $(SIGNOFF_ARGS)

@@ -48,6 +48,8 @@ proc clock_tree {net} {
   return [list $buffers $sinks]
 }
 
+source $::env(HOOKS_DIR)/register_branches.tcl
+
 # REGISTER SINKS OF CLK_CORE
 sta::worst_slack_cmd max
 set registers {}
@@ -247,6 +249,39 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# SRAM INPUT DRIVERS
+# A cell of drive 1 or 2 that drives an SRAM input over more than 150 um is
+# swapped for drive 4. The estimates here passed a buf_1 on such a net, and
+# its extracted 70 fF gave the DIN pin 0.59 ns of slew at the slow corner,
+# against the SRAM's limit of 0.595 ns.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    if {![regexp {^(sg13g2_.*_)([12])$} [[$driver getMaster] getName] -> family strength]} continue
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set master [[ord::get_db] findMaster ${family}4]
+    if {$length > 150 && $master ne "NULL"} {
+      $driver swapMaster $master
+      incr upsized
+    }
+  }
+}
+puts "CTS $upsized SRAM input drivers taken to drive 4"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
