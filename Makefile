@@ -158,6 +158,11 @@ supply-sources:
 	ODB=$(FLOW_DIR)/$(RESULTS)/2_floorplan.odb SOURCES=build/supply_sources.toml openroad -exit -no_splash scripts/supply_sources.tcl
 	cmp build/supply_sources.toml signoff/supply_sources.toml
 
+# Decap cell capacitance for the decap insertion (DECAP_*_PF in flow/config.mk)
+.PHONY: decap-capacitance
+decap-capacitance:
+	scripts/decap_capacitance.sh build/decap
+
 # Wire capacitance estimate against a routed extraction (COMPARE_SPEF)
 .PHONY: compare-rc
 compare-rc:

@@ -103,7 +103,16 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
 
-# FILL
-# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some cells, so
-# the rows are filled with plain fillers only.
+# DECOUPLING AND FILL
+# Decap cells are placed before detailed routing, after the last placement
+# repair. Placed with the fillers after routing, they broke the kit's Metal1
+# spacing rule (M1.b) beside some cells, so fill uses plain fillers only.
+# 1 nF is three times the workload's switched capacitance per cycle (50 mW
+# at 1.2 V and 106 MHz) and takes about a fifth of the free row area, which
+# leaves room for the ECO's buffers. Cell values are from
+# scripts/decap_capacitance.sh.
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/decap.tcl
+export DECAP_TARGET_PF = 1000
+export DECAP_8_PF = 0.0355
+export DECAP_4_PF = 0.0179
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
