@@ -180,3 +180,9 @@ signoff: finish xcheck
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
 	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
+# The release bars on the result of an earlier make signoff, against the
+# record that it wrote and that is now committed
+.PHONY: release-check
+release-check:
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/release -j $(NUM_CORES) --release

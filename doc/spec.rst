@@ -347,6 +347,18 @@ BIST bus, 9 ns for AHB-Lite and ``irq``, and 40% of the clock's period for
 every other port. Inside the block a registered input has 9.433 - 3.8 -
 0.28 = 5.35 ns on the sample stream, and a registered output the same.
 
+SRAM inputs and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro inputs allow 0.595 ns of slew at the slow corner. A cell of drive 1
+or 2 that drives a macro input over more than 150 um is taken to drive 4
+before hold repair, since such a net reached 0.59 ns once extracted. The
+BIST bus keeps one row register copy for each macro row.
+
+The rows hold 1 nF of decap cells, three times the workload's switched
+capacitance per cycle (50 mW at 1.2 V and 106 MHz gives 0.33 nF). They are
+placed before detailed routing, and fill uses plain filler cells only.
+
 Outline
 ~~~~~~~
 
@@ -375,7 +387,10 @@ correlation memories, east through the grid and out at the north-east corner.
 ``clk_core`` clocks about 4,500 flip-flops and 18 macro clock pins through a
 trunk along the middle band, with a fanout of at most 8 at every level. The
 macros hang on short branches so that they are clocked ahead of the
-flip-flops. On the routed design the register arrivals of each clock must lie
+flip-flops. The registers away from the trunk have branches of their own,
+padded to the mean arrival of the gated registers: the capture flip-flops of
+each macro, the ``clk_core`` registers of the west column and each unit's
+other ungated registers, in leaves of eight. On the routed design the register arrivals of each clock must lie
 within 0.5 ns of each other, and the macros' mean arrival must lead the
 registers' mean by 0.7 to 1.2 ns at the slow corner and 0.25 to 0.6 ns at the
 fast one. ``clk_fab`` clocks the west column alone. Each of the six units

@@ -27,11 +27,16 @@ timing, before the ECO
 sign-off (SIGNOFF PASS)
 ``second_route``, ECO with hold     GDS after the ECO  +0.654    0        +0.024      0        0      625,306 um2, 54.7%
 repair, whole sign-off (PASS)
+``closure`` trial, whole sign-off   GDS after the ECO  +0.857    0        +0.042      0        0      629,871 um2, 56.0%
+(PASS)
+``closure`` clean run at            GDS after the ECO  +0.663    0        +0.040      0        0      630,841 um2, 56.0%
+``1c90215``, whole sign-off (PASS)
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
-Records: ``first_placement.rst``, ``placement_scan.rst``, ``rtl_bench.rst``,
-``first_route.rst``, ``second_route.rst`` (picture ``routed.png``, the
-release run's ECO result, reduced with ImageMagick), ``signoff.csv`` (the
-recorded figures of the ECO with hold repair),
-``cts_trial.rst`` (its routed picture is ``routed_trial.png``, reduced with
-ImageMagick from the flow's image).
+Records: ``closure.rst`` (ECO hold against sign-off, clock branches, SRAM
+input slew, decap cells, the clean run; picture ``routed.png``, the clean
+run's ECO result, reduced with ImageMagick), ``first_placement.rst``,
+``placement_scan.rst``, ``rtl_bench.rst``, ``first_route.rst``,
+``second_route.rst``, ``signoff.csv`` (the recorded figures of the clean run
+at ``1c90215``), ``cts_trial.rst`` (its routed picture is
+``routed_trial.png``, reduced with ImageMagick from the flow's image).
