@@ -69,20 +69,21 @@ file. It prints ``VIEW CHECK PASS`` only when all three corners pass.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The figures come from the release run's models (``min_clock_tree_path`` and
-``max_clock_tree_path`` at the clock pins, printed by ``make view-check``).
-
-**To be filled** from the release run.
+The figures are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` at the clock pins, printed by ``make view-check`` on
+the result of the clean-checkout ``make signoff`` at commit 1c90215. The last
+column is the largest share that the block's own 5% derate adds to an input's
+setup or hold figure.
 
 =========== ================= ================ ================ ================
 clock       corner            insertion min    insertion max    derate share
 =========== ================= ================ ================ ================
-clk_core    slow_1p08V_125C   to be filled     to be filled     to be filled
-clk_core    typ_1p20V_25C     to be filled     to be filled     to be filled
-clk_core    fast_1p32V_m40C   to be filled     to be filled     to be filled
-clk_fab     slow_1p08V_125C   to be filled     to be filled     to be filled
-clk_fab     typ_1p20V_25C     to be filled     to be filled     to be filled
-clk_fab     fast_1p32V_m40C   to be filled     to be filled     to be filled
+clk_core    slow_1p08V_125C   0.777 ns         2.024 ns         240 ps
+clk_core    typ_1p20V_25C     0.526 ns         1.309 ns         150 ps
+clk_core    fast_1p32V_m40C   0.384 ns         0.917 ns         99 ps
+clk_fab     slow_1p08V_125C   0.742 ns         0.773 ns         295 ps
+clk_fab     typ_1p20V_25C     0.504 ns         0.531 ns         177 ps
+clk_fab     fast_1p32V_m40C   0.363 ns         0.389 ns         110 ps
 =========== ================= ================ ================ ================
 
 The minimum on ``clk_core`` is that of the SRAM clock pins, which the tree
@@ -114,11 +115,12 @@ checked again with its own feed points.
 Fill and design rules
 ---------------------
 
-The block has no metal fill, only filler cells in its rows. The chip's fill
-must cover the block's area on every layer, and the chip's density rules
-must be run over it. The kit's extra DRC rules were not run on the block
-either, because the release leaves them out above 10,000 cells. The chip's
-run of those rules must cover the block's area on the merged layout.
+The block has no metal fill, only filler and decap cells in its rows. The
+chip's fill must cover the block's area on every layer, and the chip's
+density rules must be run over it. The kit's extra DRC rules were not run on
+the block either, because the release leaves them out above 10,000 cells.
+The chip's run of those rules must cover the block's area on the merged
+layout.
 
 Antennas
 --------

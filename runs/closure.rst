@@ -115,9 +115,18 @@ registers at 2.27 ns. From the tree to the extraction the branches lost
 branch buffer and along each strip), and the flow estimates clock wires at
 the platform's 2.49 ohm/um, the value of Metal2, while the tree builder's
 own nets have a buffer every 100 um. The padding is therefore judged on an
-estimate that is too slow for long clock wires. The fix is a clock wire
-resistance calibrated against the extraction, or a buffer every 100 um along
-the branches, and it has not been run yet.
+estimate that is too slow for long clock wires. A trial of the first fix set the
+clock wire estimate to 0.9 ohm/um and 0.19 fF/um, near the mean of Metal3
+to Metal5, on the same placed design, and ran ``make finish`` with no ECO
+and no sign-off. Its clock check on the routed design read::
+
+    CLOCK CHECK slow clk_core: insertion 2.101 ns mean, 1.891 to 2.265 ns, spread 0.374 ns
+    CLOCK CHECK fast clk_core: insertion 0.932 ns mean, 0.837 to 1.007 ns, spread 0.170 ns
+
+That value was chosen from the layer table and not fitted to an
+extraction. A clock wire resistance fitted to the extraction of the clock
+nets, or a buffer every 100 um along the branches, is the next step, and
+neither has been through sign-off.
 
 In the clean run below the spread was 0.477 ns at slow and 0.178 ns at fast,
 within the plan's 0.5 ns but not by design at slow.

@@ -20,6 +20,15 @@ passed in the same run. Every figure below is from that run
 otherwise. The kit's extra DRC rules and the density rules were not run (the
 release leaves them out above 10,000 cells).
 
+**Release 1.0** is commit 2548f9b (tag `v1.0`), which adds that run's record
+and these notes and changes nothing that the flow reads. In the same clone at
+2548f9b, `make release-check` applied the release bars to that run's result
+and compared its figures with the record: **SIGNOFF PASS** under
+`--release`, 30 checks passed, the record's 14 figures equal. The full
+`make signoff` was not repeated at 2548f9b. `make views` and
+`make view-check` on the same result passed at all three corners, with the
+worst model-to-block difference 2.4 ps (`doc/integration.rst`).
+
 ## Targets
 
 | target | specification | measured |
@@ -68,9 +77,10 @@ die-area goal).
   The new register branches were padded on placement estimates and came out
   about 0.2 ns early once extracted, because the flow estimates clock wires
   at Metal2's resistance and the branches carry long wires
-  (`runs/closure.rst`). A calibrated clock wire estimate, or buffers every
-  100 um along the branches, is the next step and has not been run through
-  sign-off.
+  (`runs/closure.rst`). A trial with the clock wire estimate at 0.9 ohm/um
+  gave 0.374 ns on the routed design before the ECO. A clock wire estimate
+  fitted to the extraction, or buffers every 100 um along the branches, is
+  the next step, and neither has been through sign-off.
 - The kit's extra DRC rules and the density rules have not been run on a
   routed design; on the first route the extra decks ran over 90 minutes each
   and were stopped.
@@ -114,7 +124,8 @@ variant `eco`, two rounds, each timed from its own extraction), the clock
 check (`scripts/check_clock.tcl`), the comparison of the IR feed points with
 the grid, and the whole `signoff run` on the ECO's result, which writes
 `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--release` applies the
-release bars instead and compares its figures with that record. `make views`
+release bars instead and compares its figures with that record, and
+`make release-check` does the same on the result of an earlier run. `make views`
 then writes the hand-off views into `build/views` (GDS, LEF, Liberty at three
 corners, netlists, SPEF, SDC), and `make view-check` compares the timing
 models with the routed block (`doc/integration.rst`).
