@@ -34,8 +34,10 @@ cases:
 model-check:
 	python3 model/test_model.py
 
+# XCHECK_NETLIST=path/6_final.v checks that netlist instead of the RTL
+XCHECK_NETLIST =
 xcheck:
-	scripts/xcheck.sh build/xcheck
+	XCHECK_NETLIST=$(XCHECK_NETLIST) scripts/xcheck.sh build/xcheck$(if $(XCHECK_NETLIST),_net)
 
 # SIGN-OFF GROUPS
 bench:
