@@ -69,11 +69,13 @@ module acq_engine_xcheck_tb;
     for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
       @(negedge clk_core);
       if (cycle >= 3) begin
-        if ((^{smp_ready, cand_valid, ahb_hreadyout, ahb_hresp, irq, scan_out}) === 1'bx) begin
+        // scan_out is left out. In functional mode it shows the last flip-flop
+        // of each chain, and some of those have no reset.
+        if ((^{smp_ready, cand_valid, ahb_hreadyout, ahb_hresp, irq}) === 1'bx) begin
           errors = errors + 1;
           if (errors <= 10)
-            $display("XCHECK unknown control output at cycle %0d: smp_ready=%b cand_valid=%b hreadyout=%b hresp=%b irq=%b scan_out=%b",
-                     cycle, smp_ready, cand_valid, ahb_hreadyout, ahb_hresp, irq, scan_out);
+            $display("XCHECK unknown control output at cycle %0d: smp_ready=%b cand_valid=%b hreadyout=%b hresp=%b irq=%b",
+                     cycle, smp_ready, cand_valid, ahb_hreadyout, ahb_hresp, irq);
         end
       end
     end
