@@ -95,6 +95,26 @@ eco:
 	$(ECO) do-6_report do-gds
 	cat $(ECO_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
 
+# WORST PATHS
+# The three worst setup paths and each unit's worst register-to-register path
+# at slow, and the worst hold path at fast, from a routed result and the ECO's
+# extraction of it. PATHS_RESULTS may be another build's results folder, which
+# is only read. The run target can hide a failing script, so each report is
+# removed first and tested.
+PATHS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VARIANT)
+PATHS_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/$(VARIANT)
+PATHS_DB = 6_final
+PATHS_SPEF = 6_1_fill
+PATHS_RUN = $(ORFS) FLOW_VARIANT=$(VARIANT) RESULTS_DIR=$(abspath $(PATHS_RESULTS)) PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF)
+
+.PHONY: worst-paths
+worst-paths:
+	rm -f $(PATHS_REPORTS)/$(PATHS_DB)_worst_paths_*.rpt
+	for corner in slow fast; do \
+	  $(PATHS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=6_worst_paths_$$corner && \
+	  grep -q " slack " $(PATHS_REPORTS)/$(PATHS_DB)_worst_paths_$$corner.rpt || exit 1; \
+	done
+
 # HAND-OFF VIEWS
 # From the signed-off ECO result, one openroad session a corner, so that each
 # timing model sees only its own corner's libraries. The models are written

@@ -132,10 +132,11 @@ models with the routed block (`doc/integration.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make finish`
 (into `build/flow`, or `FLOW_DIR`), `make eco`, `make clock-check`,
-`make picture`, `make compare-rc COMPARE_SPEF=...`, `make decap-capacitance`,
-`make cases` (regenerates `tests/cases/` from the model), `make model-check`,
-`make xcheck` (on a routed netlist instead of the RTL with
-`XCHECK_NETLIST=path/6_final.v`), `make mutant-proofs`, `make bench`.
+`make picture`, `make worst-paths VARIANT=eco` (worst paths of a routed
+result, `runs/worst_paths.rst`), `make compare-rc COMPARE_SPEF=...`,
+`make decap-capacitance`, `make cases` (regenerates `tests/cases/` from the
+model), `make model-check`, `make xcheck` (on a routed netlist instead of the
+RTL with `XCHECK_NETLIST=path/6_final.v`), `make mutant-proofs`, `make bench`.
 
 ## Contents
 
