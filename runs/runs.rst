@@ -38,5 +38,7 @@ input slew, decap cells, the clean run; picture ``routed.png``, the clean
 run's ECO result, reduced with ImageMagick), ``first_placement.rst``,
 ``placement_scan.rst``, ``rtl_bench.rst``, ``first_route.rst``,
 ``second_route.rst``, ``signoff.csv`` (the recorded figures of the clean run
-at ``1c90215``), ``cts_trial.rst`` (its routed picture is
-``routed_trial.png``, reduced with ImageMagick from the flow's image).
+at ``1c90215``), ``worst_paths.rst`` (the worst setup and hold paths of each
+release and the worst register path of each unit), ``cts_trial.rst`` (its
+routed picture is ``routed_trial.png``, reduced with ImageMagick from the
+flow's image).
