@@ -43,7 +43,7 @@ We ran the script on the 1.0 ECO result (``2548f9b``), which is
 ``6_1_fill_slow.spef`` and ``6_1_fill_fast.spef``. That extraction matched
 sign-off within 1 ps. Both corners took 1 min 31 s with four threads::
 
-    make worst-paths VARIANT=eco PATHS_RESULTS=/var/cache/acq/rel_a_build/flow/results/ihp-sg13g2/acq_engine/eco
+    make worst-paths VARIANT=eco PATHS_RESULTS=<that run's build>/flow/results/ihp-sg13g2/acq_engine/eco
 
 Worst setup paths at slow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
