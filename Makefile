@@ -115,6 +115,67 @@ worst-paths:
 	  grep -q " slack " $(PATHS_REPORTS)/$(PATHS_DB)_worst_paths_$$corner.rpt || exit 1; \
 	done
 
+# RELEASE 1.1: GRID SATURATION FLAG
+# A functional ECO on the released 1.0 layout. The RTL and test changes are a
+# patch in eco/ applied to a copy of the sources in build/eco/source, whose
+# synthesis is the reference for equivalence. eco/grid_flag.tcl patches the
+# released ECO result, and the stages after it are those of the 1.0 ECO.
+ECO_SOURCE = build/eco/source
+GRID_SYNTH = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_synth
+GRID_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_flag
+GRID_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/grid_flag
+GRID = $(ORFS) FLOW_VARIANT=grid_flag ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < eco/grid_saturated.patch
+
+grid-synth: eco-source
+	$(ORFS) FLOW_VARIANT=grid_synth VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" synth
+	test -s $(GRID_SYNTH)/1_2_yosys.v
+
+# The start is the 1.0 ECO result of this checkout's own flow. Its checksums
+# are compared with those of the release run and printed, not enforced. The
+# GDS carries its write date, which the sum leaves out.
+release-sums:
+	sha1sum $(ECO_RESULTS)/6_final.odb | sed 's|  .*/|  |' > build/release_1.0.sha1
+	python3 scripts/gds_sum.py $(ECO_RESULTS)/6_final.gds >> build/release_1.0.sha1
+	if cmp -s build/release_1.0.sha1 runs/release_1.0.sha1; then echo "START EQUALS RELEASE 1.0"; else echo "START DIFFERS FROM RELEASE 1.0"; diff runs/release_1.0.sha1 build/release_1.0.sha1 || true; fi
+
+define grid_extract
+	$(GRID) ECO_DB=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
+	test -s $(GRID_RESULTS)/$(1)_slow.spef
+	test -s $(GRID_RESULTS)/$(1)_fast.spef
+	for corner in slow fast; do \
+	  $(GRID) ECO_DB=$(1) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$corner && \
+	  grep -q "^ECO TIMING $(1) $$corner:" $(GRID_REPORTS)/$(1)_timing_$$corner.rpt || exit 1; \
+	done
+endef
+
+grid-flag: grid-synth
+	mkdir -p $(GRID_RESULTS)
+	rm -f $(GRID_RESULTS)/6_*
+	cp $(ECO_RESULTS)/6_final.odb $(GRID_RESULTS)/6_0_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(GRID_RESULTS)/6_0_start.sdc
+	cp $(FLOW_DIR)/$(RESULTS)/chains.txt $(GRID_RESULTS)/6_0_start_chains.txt
+	cp $(GRID_SYNTH)/1_2_yosys.v $(GRID_RESULTS)/1_2_yosys.v
+	$(GRID) run RUN_SCRIPT=$(CURDIR)/eco/grid_flag.tcl RUN_LOG_NAME_STEM=6_1_patch
+	test -s $(GRID_RESULTS)/6_1_fill.odb
+	cp $(GRID_RESULTS)/6_0_start.sdc $(GRID_RESULTS)/6_1_fill.sdc
+	$(call grid_extract,6_1_fill)
+	cp $(GRID_RESULTS)/6_1_fill.sdc $(GRID_RESULTS)/6_final.sdc
+	$(GRID) do-6_report do-gds
+	cat $(GRID_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
+
+# The filler and decap cells that the ECO cells replaced, which sign-off's
+# frozen check does not count, are listed in a committed file that must
+# equal this run's list.
+replaced-cells:
+	sort $(GRID_RESULTS)/6_1_replaced.txt | cmp - runs/grid_flag_replaced.txt
+
 # HAND-OFF VIEWS
 # From the signed-off ECO result, one openroad session a corner, so that each
 # timing model sees only its own corner's libraries. The models are written
@@ -190,9 +251,11 @@ decap-capacitance:
 compare-rc:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_rc.tcl RUN_LOG_NAME_STEM=6_compare_rc
 
-# SIGN-OFF: the flow to GDS, the own checks, then the whole sign-off run.
-# The run writes runs/signoff.csv; a release run (SIGNOFF_ARGS=--release)
-# applies the release bars and compares its figures with that record instead.
+# SIGN-OFF: release 1.0's flow to GDS and its ECO, which is the start of
+# release 1.1, then the grid flag ECO, the own checks on its result and the
+# whole sign-off run of the 1.1 configuration. The run writes its rows of
+# runs/signoff.csv; a release run (SIGNOFF_ARGS=--release) applies the
+# release bars and compares its figures with that record instead.
 SIGNOFF_ARGS = --record
 .PHONY: signoff
 signoff: finish xcheck
@@ -200,11 +263,17 @@ signoff: finish xcheck
 	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
-	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) release-sums FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) grid-flag FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
+	$(MAKE) replaced-cells FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=grid_flag
+	SCAN_ODB=6_final.odb RESULTS_DIR=$(GRID_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
+	SCAN_ODB=6_final.odb scripts/scan_flush.sh $(GRID_RESULTS) build/scan_flush_grid
+	$(MAKE) xcheck XCHECK_NETLIST=$(GRID_RESULTS)/6_final.v
+	signoff run signoff/acq_engine_eco.toml -D results=$(GRID_RESULTS) --out build/signoff/acq_engine_eco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # The release bars on the result of an earlier make signoff, against the
 # record that it wrote and that is now committed
 .PHONY: release-check
 release-check:
-	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/release -j $(NUM_CORES) --release
+	signoff run signoff/acq_engine_eco.toml -D results=$(GRID_RESULTS) --out build/signoff/release -j $(NUM_CORES) --release
