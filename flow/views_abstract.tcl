@@ -182,14 +182,16 @@ if {[dict size $pin_lines]} {
 write_text $lef [join $edited "\n"]
 
 # NETLISTS
-# The logical netlist leaves out the cells that have no logic function:
-# fillers, decaps and antenna diodes (the kit has no tap cells). Tie cells
-# stay. The physical one has every cell and the supply connections.
-set physical [find_physical_only_masters]
+# The logical netlist leaves out the fillers and decaps (the kit has no tap
+# cells). Tie cells and antenna diodes stay. The SPEF names the diodes'
+# pins, and a net that lacks one is only partly annotated, which moved four
+# output ports by up to 66 ps against sign-off. The physical netlist has
+# every cell and the supply connections.
+set physical [lsearch -all -inline -not -exact [find_physical_only_masters] sg13g2_antennanp]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     switch -glob [$master getName] {
-      sg13g2_fill_* - sg13g2_decap_* - sg13g2_antennanp { lappend physical [$master getName] }
+      sg13g2_fill_* - sg13g2_decap_* { lappend physical [$master getName] }
     }
   }
 }
