@@ -188,7 +188,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_SDC = $(abspath $(VIEWS_WORK))/acq_engine_func_undriven.sdc
 VIEWS_RUN = $(ECO) run VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(VIEWS_SDC)
 
-.PHONY: views view-check
+.PHONY: views views-sdc view-check
 views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
@@ -198,12 +198,31 @@ views:
 	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner && \
 	  test -s $(VIEWS_DIR)/acq_engine_$$corner.lib && test -s $(VIEWS_DIR)/acq_engine_$$corner.spef || exit 1; \
 	done
+	$(MAKE) views-sdc FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract
 	test -s $(VIEWS_DIR)/acq_engine.lef
 	test -s $(VIEWS_DIR)/acq_engine.v
 	test -s $(VIEWS_DIR)/acq_engine_physical.v
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/acq_engine.gds
-	cp constraints/acq_engine_func.sdc constraints/acq_engine_shift.sdc $(VIEWS_DIR)/
+
+# The sign-off SDC picks its reference registers through the sign-off tool's
+# helper, and the pick differs between corners. Each mode and corner gets a
+# hand-off SDC of its own with the picked pins written out, from the corner's
+# SPEF, so the corner's views must be written first. Only a '$' inside braces
+# (a register name) may remain.
+VIEW_MODES = func shift
+views-sdc:
+	rm -f $(VIEWS_DIR)/acq_engine_*.sdc
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    sdc=$(VIEWS_DIR)/acq_engine_$${mode}_$$corner.sdc; \
+	    $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc_$${mode}_$$corner \
+	      CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SIGNOFF_SDC=$(CURDIR)/constraints/acq_engine_$$mode.sdc && \
+	    test -s $$sdc && \
+	    ! grep -q -e source -e /opt -e at_mean_arrival $$sdc && \
+	    ! sed 's/{[^{}]*}//g' $$sdc | grep -q '[$$]' || exit 1; \
+	  done; \
+	done
 
 # Each corner is checked in two sessions, the routed block and then the model
 # in a top of its own. A failed step leaves no result, which the verdict
