@@ -241,6 +241,35 @@ view-check:
 	$(VIEW_CHECK) VIEW_CHECK_STEP=verdict RUN_LOG_NAME_STEM=7_view_check
 	grep -q "^VIEW CHECK PASS" $(VIEW_CHECK_LOG)
 
+# HAND-OFF SDC AGAINST SIGN-OFF'S
+# Each mode and corner is timed in two sessions on the hand-off netlist and
+# SPEF, one with the sign-off SDC and its helper and one with the hand-off
+# SDC, and every port's slack must agree within 1 ps. The session with the
+# sign-off SDC is also compared with sign-off's own figures in SIGNOFF_DIR.
+# HANDOFF_SDC_DIR may point at other hand-off SDC files.
+SIGNOFF_DIR = build/signoff/acq_engine
+HANDOFF_SDC_DIR = $(VIEWS_DIR)
+HANDOFF_CHECK_DIR = $(abspath $(VIEWS_WORK))/handoff_sdc
+HANDOFF_CHECK_CSV = $(abspath build)/handoff_sdc_check.csv
+HANDOFF_CHECK = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_sdc.tcl HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+  SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)"
+HANDOFF_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/7_handoff_sdc_check.log
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	rm -rf $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOG) $(HANDOFF_CHECK_CSV)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	-for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(HANDOFF_CHECK) HANDOFF_CHECK_STEP=session HANDOFF_CHECK_SIDE=signoff VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	      HANDOFF_CHECK_SDC=$(CURDIR)/constraints/acq_engine_$$mode.sdc RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_$${corner}_signoff; \
+	    $(HANDOFF_CHECK) HANDOFF_CHECK_STEP=session HANDOFF_CHECK_SIDE=handoff VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	      HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_SDC_DIR))/acq_engine_$${mode}_$$corner.sdc RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_$${corner}_handoff; \
+	  done; \
+	done
+	$(HANDOFF_CHECK) HANDOFF_CHECK_STEP=verdict HANDOFF_CHECK_CSV=$(HANDOFF_CHECK_CSV) RUN_LOG_NAME_STEM=7_handoff_sdc_check
+	grep -q "^HANDOFF SDC PASS" $(HANDOFF_CHECK_LOG)
+
 # Routed picture, reports/.../6_routed.png of the variant
 picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=6_routed_picture
