@@ -177,26 +177,35 @@ replaced-cells:
 	sort $(GRID_RESULTS)/6_1_replaced.txt | cmp - runs/grid_flag_replaced.txt
 
 # HAND-OFF VIEWS
-# From the signed-off ECO result, one openroad session a corner, so that each
-# timing model sees only its own corner's libraries. The models are written
-# from a copy of the functional SDC without set_driving_cell, which
-# write_timing_model would count into every arc. The run target can hide a
-# failing script, so every view is tested.
+# From the signed-off ECO result, one openroad session a corner and mode, so
+# that each timing model sees only its own corner's libraries. The models
+# are written from a copy of each mode's SDC without set_driving_cell, which
+# write_timing_model would count into every arc. The func session of a
+# corner writes its SPEF, which the shift session reads, so func comes
+# first. The run target can hide a failing script, so every view is tested.
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_SDC = $(abspath $(VIEWS_WORK))/acq_engine_func_undriven.sdc
-VIEWS_RUN = $(ECO) run VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(VIEWS_SDC)
+VIEW_MODES = func shift
+UNDRIVEN_SDC = $(abspath $(VIEWS_WORK))/acq_engine_$${mode}_undriven.sdc
+VIEWS_RUN = $(ECO) run VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 .PHONY: views views-sdc view-check
 views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	sed '/^ *set_driving_cell /d' constraints/acq_engine_func.sdc > $(VIEWS_SDC)
-	! grep -q set_driving_cell $(VIEWS_SDC)
+	for mode in $(VIEW_MODES); do \
+	  sed '/^ *set_driving_cell /d' constraints/acq_engine_$$mode.sdc > $(UNDRIVEN_SDC) && \
+	  ! grep -q set_driving_cell $(UNDRIVEN_SDC) || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner && \
-	  test -s $(VIEWS_DIR)/acq_engine_$$corner.lib && test -s $(VIEWS_DIR)/acq_engine_$$corner.spef || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    model=acq_engine_$$corner.lib; \
+	    test $$mode = func || model=acq_engine_$${mode}_$$corner.lib; \
+	    $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner \
+	      CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(UNDRIVEN_SDC) && \
+	    test -s $(VIEWS_DIR)/$$model && test -s $(VIEWS_DIR)/acq_engine_$$corner.spef || exit 1; \
+	  done; \
 	done
 	$(MAKE) views-sdc FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract
@@ -210,7 +219,6 @@ views:
 # hand-off SDC of its own with the picked pins written out, from the corner's
 # SPEF, so the corner's views must be written first. Only a '$' inside braces
 # (a register name) may remain.
-VIEW_MODES = func shift
 views-sdc:
 	rm -f $(VIEWS_DIR)/acq_engine_*.sdc
 	for mode in $(VIEW_MODES); do \
@@ -224,9 +232,10 @@ views-sdc:
 	  done; \
 	done
 
-# Each corner is checked in two sessions, the routed block and then the model
-# in a top of its own. A failed step leaves no result, which the verdict
-# counts as a failure, and the target passes only on the verdict's PASS line.
+# Each model is checked in two sessions, the routed block and then the model
+# in a top of its own, both under the model's own SDC. A failed step leaves
+# no result, which the verdict counts as a failure, and the target passes
+# only on the verdict's PASS line.
 VIEW_CHECK_DIR = $(abspath $(VIEWS_WORK))/check
 VIEW_CHECK = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)
 VIEW_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/7_view_check.log
@@ -235,8 +244,12 @@ view-check:
 	rm -rf $(VIEW_CHECK_DIR) $(VIEW_CHECK_LOG)
 	mkdir -p $(VIEW_CHECK_DIR)
 	-for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_CHECK) VIEW_CHECK_STEP=block CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=7_view_check_$${corner}_block; \
-	  $(VIEW_CHECK) VIEW_CHECK_STEP=model VIEWS_CORNER=$$corner RUN_LOG_NAME_STEM=7_view_check_$${corner}_model; \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEW_CHECK) VIEW_CHECK_STEP=block VIEWS_MODE=$$mode VIEWS_SDC=$(UNDRIVEN_SDC) CORNERS=$${corner%%_*} VIEWS_CORNER=$$corner \
+	      RUN_LOG_NAME_STEM=7_view_check_$${mode}_$${corner}_block; \
+	    $(VIEW_CHECK) VIEW_CHECK_STEP=model VIEWS_MODE=$$mode VIEWS_SDC=$(UNDRIVEN_SDC) VIEWS_CORNER=$$corner \
+	      RUN_LOG_NAME_STEM=7_view_check_$${mode}_$${corner}_model; \
+	  done; \
 	done
 	$(VIEW_CHECK) VIEW_CHECK_STEP=verdict RUN_LOG_NAME_STEM=7_view_check
 	grep -q "^VIEW CHECK PASS" $(VIEW_CHECK_LOG)

@@ -13,16 +13,20 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # EXTRACTION AT THE CORNER'S RC
 # As in eco_extract.tcl: the kit's rules hold one nominal model, whose
-# capacitance is scaled by 1.12 at rc max and 0.88 at rc min.
-set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $scene]
-foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
+# capacitance is scaled by 1.12 at rc max and 0.88 at rc min. The func
+# session writes the corner's SPEF, and the shift session reads it.
+set mode $::env(VIEWS_MODE)
 set spef $::env(VIEWS_DIR)/acq_engine_$corner.spef
-write_spef $spef
+if {$mode eq "func"} {
+  set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $scene]
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
+  write_spef $spef
+}
 
 # CONSTRAINTS
 # Sign-off holds scan_en by case analysis, so the flow's free scan enable is
@@ -40,8 +44,11 @@ set_load 0 [all_outputs]
 read_spef $spef
 
 # TIMING MODEL
-set liberty $::env(VIEWS_DIR)/acq_engine_$corner.lib
-write_timing_model -scene $scene -library_name acq_engine_$corner -cell_name acq_engine $liberty
+# The functional models keep their names, acq_engine_<corner>, and the
+# shift models are acq_engine_shift_<corner>.
+set library [expr {$mode eq "func" ? "acq_engine_$corner" : "acq_engine_${mode}_$corner"}]
+set liberty $::env(VIEWS_DIR)/$library.lib
+write_timing_model -scene $scene -library_name $library -cell_name acq_engine $liberty
 
 # MODEL EDITS
 # write_timing_model gives the supplies as plain inputs and the area of the

@@ -5,6 +5,7 @@ suppress_msg 1010
 set check_dir $::env(VIEW_CHECK_DIR)
 set views $::env(VIEWS_DIR)
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set modes {func shift}
 set tolerance_pct 2.0
 set tolerance_ns 0.010
 
@@ -107,6 +108,11 @@ proc write_file {path text} {
   close $channel
 }
 
+# The functional models are named by their corner alone
+proc view_name {mode corner} {
+  return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+}
+
 proc constraints {} {
   unset -nocomplain ::env(SCAN_ENABLE_FREE)
   set ::clock_tree_built 1
@@ -120,6 +126,7 @@ switch $step {
     source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     set corner $::env(VIEWS_CORNER)
+    set view [view_name $::env(VIEWS_MODE) $corner]
     if {$::env(CORNERS) ne [lindex [split $corner _] 0]} {
       error "the block check at $corner needs its corner alone, not '$::env(CORNERS)'"
     }
@@ -132,9 +139,9 @@ switch $step {
     set derated [port_timing]
     unset_timing_derate
     set figures [port_timing]
-    write_file [file join $check_dir ${corner}_block.txt] \
+    write_file [file join $check_dir ${view}_block.txt] \
       [list ports [signal_ports] timing $figures derated $derated]
-    puts "VIEW CHECK $corner block: [dict size $figures] figures"
+    puts "VIEW CHECK $view block: [dict size $figures] figures"
   }
 
   model {
@@ -142,11 +149,12 @@ switch $step {
     # The abstract and the corner's Liberty are read back, and the block is
     # instantiated in a top whose ports take the same constraints.
     set corner $::env(VIEWS_CORNER)
-    set block_file [file join $check_dir ${corner}_block.txt]
+    set view [view_name $::env(VIEWS_MODE) $corner]
+    set block_file [file join $check_dir ${view}_block.txt]
     set block [read_file $block_file]
     read_lef $::env(TECH_LEF)
     read_lef [file join $views acq_engine.lef]
-    read_liberty [file join $views acq_engine_$corner.lib]
+    read_liberty [file join $views acq_engine_$view.lib]
     set master [[ord::get_db] findMaster acq_engine]
     if {$master eq "NULL"} {
       error "the abstract has no acq_engine"
@@ -174,7 +182,7 @@ switch $step {
       lappend declarations "  [dict get $directions $base] $range$base;"
       lappend connections "    .$base\($base\)"
     }
-    set netlist [file join $check_dir ${corner}_top.v]
+    set netlist [file join $check_dir ${view}_top.v]
     write_file $netlist [join [list \
       "module view_check_top ([join [dict keys $buses] {, }]);" \
       {*}$declarations \
@@ -271,7 +279,7 @@ switch $step {
     # CLOCK INSERTION IN THE MODEL
     # The rising clock's earliest and latest arrival at the block's
     # registers and macros, from the clock pin's clock-tree-path arcs
-    set liberty [read_file [file join $views acq_engine_$corner.lib]]
+    set liberty [read_file [file join $views acq_engine_$view.lib]]
     set insertion {}
     foreach clock [lmap clock [all_clocks] {get_name $clock}] {
       set start [string first "pin(\"$clock\")" $liberty]
@@ -298,10 +306,10 @@ switch $step {
         lappend failures "no $kind figure compared"
       }
     }
-    set lines [linsert $lines 0 [list corner $corner figures [llength $rows] ports [llength $block_ports] \
+    set lines [linsert $lines 0 [list corner $view figures [llength $rows] ports [llength $block_ports] \
       ocv $ocv insertion $insertion failures $failures]]
-    write_file [file join $check_dir ${corner}_result.txt] [join $lines "\n"]
-    puts "VIEW CHECK $corner model: [llength $rows] figures, [llength $failures] failures"
+    write_file [file join $check_dir ${view}_result.txt] [join $lines "\n"]
+    puts "VIEW CHECK $view model: [llength $rows] figures, [llength $failures] failures"
   }
 
   verdict {
@@ -333,18 +341,19 @@ switch $step {
     }
 
     set failed 0
-    foreach corner $corners {
-      set path [file join $check_dir ${corner}_result.txt]
-      if {[catch {report_corner $corner [split [string trim [read_file $path]] "\n"]} count]} {
-        puts "VIEW CHECK $corner FAIL: no readable result in $path ($count)"
+    set names [concat {*}[lmap mode $modes { lmap corner $corners { view_name $mode $corner } }]]
+    foreach view $names {
+      set path [file join $check_dir ${view}_result.txt]
+      if {[catch {report_corner $view [split [string trim [read_file $path]] "\n"]} count]} {
+        puts "VIEW CHECK $view FAIL: no readable result in $path ($count)"
         incr failed
       } elseif {$count} {
-        puts "VIEW CHECK $corner FAIL: $count failures"
+        puts "VIEW CHECK $view FAIL: $count failures"
         incr failed
       }
     }
     if {$failed} {
-      puts "VIEW CHECK FAIL: $failed of [llength $corners] corners"
+      puts "VIEW CHECK FAIL: $failed of [llength $names] models"
       exit 1
     }
     puts "VIEW CHECK PASS"
