@@ -14,36 +14,58 @@ Views
 result of ``make signoff``, and ``make view-check`` checks the timing views
 against the routed block. None of them is committed.
 
-============================ ==============================================
-file                         content
-============================ ==============================================
-``acq_engine.gds``           the routed layout as signed off, standard
-                             cells and the seven SRAM macros
-``acq_engine.lef``           the abstract: outline, pins with antenna
-                             figures, obstructions on Metal1 to Metal5
-``acq_engine_<corner>.lib``  timing model at ``slow_1p08V_125C``,
-                             ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-``acq_engine_<corner>.spef`` parasitics at the corner's RC (max, nominal,
-                             min)
-``acq_engine.v``             the final netlist with scan, without fillers,
-                             decaps and antenna diodes
-``acq_engine_physical.v``    the final netlist with every cell and the
-                             supply connections
-``acq_engine_func.sdc``,     the block's constraints, one file per mode,
-``acq_engine_shift.sdc``     as signed off
-============================ ==============================================
+=================================== ==========================================
+file                                content
+=================================== ==========================================
+``acq_engine.gds``                  the routed layout as signed off, standard
+                                    cells and the seven SRAM macros
+``acq_engine.lef``                  the abstract: outline, pins with antenna
+                                    figures, obstructions on Metal1 to Metal5
+``acq_engine_<corner>.lib``         timing model of the functional mode at
+                                    ``slow_1p08V_125C``, ``typ_1p20V_25C``
+                                    and ``fast_1p32V_m40C``
+``acq_engine_shift_<corner>.lib``   timing model of the scan shift mode at
+                                    the same corners
+``acq_engine_<corner>.spef``        parasitics at the corner's RC (max,
+                                    nominal, min)
+``acq_engine.v``                    the final netlist with scan and antenna
+                                    diodes, without fillers and decaps
+``acq_engine_physical.v``           the final netlist with every cell and the
+                                    supply connections
+``acq_engine_<mode>_<corner>.sdc``  the block's constraints for one mode
+                                    (``func``, ``shift``) at one corner, as
+                                    signed off
+=================================== ==========================================
+
+The netlist keeps the antenna diodes because the SPEF names their pins.
+Without them 13 nets are only partly annotated, which moved four output
+ports by up to 66 ps against sign-off at the slow corner.
 
 Each timing model is written in a session of its own, with only its corner's
 libraries loaded, from the routed database and that corner's extraction. The
 kit's extraction rules hold one nominal model, so the capacitance is scaled
 by 1.12 at rc max (slow) and 0.88 at rc min (fast). The models are written
-from the functional constraints without ``set_driving_cell`` and with no
+from the constraints of their mode without ``set_driving_cell`` and with no
 output load, because the tool would count both into every arc. The fast SRAM
 views in the kit are at -55 C, the only fast ones it has, and the fast model
 is built with them.
 
-The models describe the functional mode, with ``scan_mode`` and ``scan_en``
-held low, so those two ports and the unused AHB-Lite inputs have no arcs.
+The functional models hold ``scan_mode`` and ``scan_en`` low and the shift
+models hold them high, so those two ports and the unused AHB-Lite inputs
+have no arcs. Every port is registered by a scan flip-flop, whose data and
+scan inputs are checked in either mode, so both sets have the same arcs.
+They agree within 0.3 ps except at ``rst_core_n``, which in the shift mode
+bypasses the synchronizer and reaches every ``clk_core`` register directly.
+Its setup figure against ``clk_core`` is then much larger.
+
+================= ============ ============
+corner            func         shift
+================= ============ ============
+slow_1p08V_125C   -0.401 ns    3.035 ns
+typ_1p20V_25C     -0.353 ns    1.695 ns
+fast_1p32V_m40C   -0.340 ns    0.928 ns
+================= ============ ============
+
 Every figure is taken at the block's own pins. Setup and hold of an input
 are counted from the clock at the block's clock pin, and the clock-to-output
 delay of an output includes the block's clock insertion. The chip's clock
@@ -60,11 +82,11 @@ block's own 5% derate adds to the setup or hold figure of an input. The chip
 must hold that share as extra margin on the block's inputs.
 
 The check reads each model and the abstract back into a top of their own,
-times every port there with the same constraints, and compares the result
-with the routed block and its SPEF at the same corner. It fails on any port
-figure that differs by more than 2% or 10 ps, whichever is larger, on a pin
-that the LEF, the Liberty and the block do not all have, and on a missing
-file. It prints ``VIEW CHECK PASS`` only when all three corners pass.
+times every port there with the constraints of the model's mode, and
+compares the result with the routed block and its SPEF at the same corner.
+It fails on any port figure that differs by more than 2% or 10 ps, whichever
+is larger, on a pin that the LEF, the Liberty and the block do not all have,
+and on a missing file. It prints ``VIEW CHECK PASS`` only when all six models pass.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -85,6 +107,10 @@ clk_fab     slow_1p08V_125C   0.742 ns         0.773 ns         295 ps
 clk_fab     typ_1p20V_25C     0.504 ns         0.531 ns         177 ps
 clk_fab     fast_1p32V_m40C   0.363 ns         0.389 ns         110 ps
 =========== ================= ================ ================ ================
+
+The shift models give the same insertion. Their largest derate share on
+``clk_core`` is that of ``rst_core_n``, 324, 198 and 127 ps at slow, typical
+and fast.
 
 The minimum on ``clk_core`` is that of the SRAM clock pins, which the tree
 puts about 0.9 ns ahead of the flip-flops at the slow corner and 0.4 ns at
@@ -185,9 +211,66 @@ AHB-Lite and ``irq``            9.0 ns
 scan and other ports            40% of the period
 =============================== ====================
 
-The SDC files name that mean arrival through a reference register that the
-sign-off tool's procedures pick when the file is read. They are read with
-the block's own netlist and SPEF, and are not constraints for the chip.
+Hand-off SDC
+~~~~~~~~~~~~
+
+The hand-off SDC files are self-contained and source nothing. Each port
+budget names the mean arrival through the clock pin of a reference register,
+written out by name as its ``-reference_pin``. The register is the one that
+the sign-off tool's helper picks when it reads the constraints with that
+corner alone loaded, which is the register nearest the mean arrival at that
+corner. The pick differs between corners, so there is one file per mode and
+corner, and a session must read the file of the corner that it times. The
+files are meant for the block's own netlist and SPEF, and are not
+constraints for the chip.
+
+``make views`` takes the registers from the routed design. On the 1.0
+release database both modes pick these:
+
+=========== ============= ====================================================
+clock       corner        reference pin
+=========== ============= ====================================================
+clk_core    slow, typical ``u_fft/corr_lanes[2]$_DFF_PN0_/CLK``
+clk_core    fast          ``u_fft/u_butterfly/bypass_imag[10]$_DFF_P_/CLK``
+clk_fab     slow          ``u_fab_regs/noise_sum[25]$_DFFE_PN0P_/CLK``
+clk_fab     typical       ``u_fab_regs/cfg_carrier_step[15]$_DFF_P_/CLK``
+clk_fab     fast          ``u_fab_regs/threshold[16]$_DFFE_PN0P_/CLK``
+=========== ============= ====================================================
+
+No single ``clk_core`` register comes within 1 ps of the pick at all three
+corners. The slow corner's register arrives 1.4 ps before the fast corner's
+pick at the fast corner.
+
+``make handoff-sdc-check`` times each mode and corner in two sessions on the
+hand-off netlist and SPEF, one with the sign-off SDC and its helper and one
+with the hand-off SDC alone. It compares the worst setup and hold slack of
+the paths from each input and to each output, and fails on any port where
+the two differ by more than 1 ps. The session with the sign-off SDC must
+also give sign-off's own figures at every output port and at the worst
+endpoint of each input port's paths, and pick the same registers. The
+table is written to ``build/handoff_sdc_check.csv``.
+
+On the 1.0 release database the check passed in both modes at all three
+corners. Under either SDC, 398 ports have a constrained path, and the other
+twelve are the clocks, ``scan_mode``, ``scan_en`` and the unused AHB-Lite
+inputs.
+
+====== ================= ========= ============ ===============================
+mode   corner            figures   largest      sign-off SDC session against
+                                   difference   sign-off's own figures
+====== ================= ========= ============ ===============================
+func   slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
+func   typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
+func   fast_1p32V_m40C   795       0.000 ps     736 figures within 0.003 ps
+shift  slow_1p08V_125C   795       0.000 ps     739 figures within 0.009 ps
+shift  typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
+shift  fast_1p32V_m40C   795       0.000 ps     736 figures within 0.006 ps
+====== ================= ========= ============ ===============================
+
+With the ``clk_core`` pin of the functional slow file replaced by that of
+``u_fft/exponent[0]``, which arrives 4.7 ps later at slow, the check failed
+on all 616 figures of the ``clk_core`` ports, by 4.9 ps in setup and 4.4 ps
+in hold.
 
 Sample stream
 -------------
@@ -240,5 +323,6 @@ Scan is full, with eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
 - The outputs carry shift data while shifting. After ``scan_en`` falls, both
   domains must be reset before the block is used again.
 
-The timing models cover the functional mode only. Shift timing at the chip
-is checked with the block's netlist, its SPEF and the ``shift`` SDC.
+The shift models give the block's shift timing to the chip. It can also be
+checked flat with the block's netlist, its SPEF and the ``shift`` SDC of the
+corner.

@@ -95,8 +95,7 @@ die-area goal).
   several units together. The proof of the FFT direction flag replaces the
   two multipliers by a free stand-in with one stated assumption
   (`runs/rtl_bench.rst`).
-- The timing models cover the functional mode only, carry no OCV derate of
-  their own, and the hand-off SDC files source the sign-off tool's helper
+- The timing models carry no OCV derate of their own
   (`doc/integration.rst`).
 - The worst capacitance at the slow corner is a capture flip-flop output at
   297.9 fF of 300.
@@ -126,9 +125,11 @@ the grid, and the whole `signoff run` on the ECO's result, which writes
 `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--release` applies the
 release bars instead and compares its figures with that record, and
 `make release-check` does the same on the result of an earlier run. `make views`
-then writes the hand-off views into `build/views` (GDS, LEF, Liberty at three
-corners, netlists, SPEF, SDC), and `make view-check` compares the timing
-models with the routed block (`doc/integration.rst`).
+then writes the hand-off views into `build/views` (GDS, LEF, Liberty of both
+modes at three corners, netlists, SPEF, and a self-contained SDC per mode and
+corner). `make view-check` compares the timing models with the routed block,
+and `make handoff-sdc-check` compares the slack at every port under the
+hand-off SDC with that under the sign-off SDC (`doc/integration.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make finish`
 (into `build/flow`, or `FLOW_DIR`), `make eco`, `make clock-check`,
