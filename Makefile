@@ -117,8 +117,9 @@ worst-paths:
 
 # RELEASE 1.1: GRID SATURATION FLAG
 # A functional ECO on the released 1.0 layout. The RTL and test changes are a
-# patch in eco/ applied to a copy of the sources in build/eco/source, whose
-# synthesis is the reference for equivalence. eco/grid_flag.tcl patches the
+# patch in eco/ applied to a copy of the sources in build/eco/source, which
+# then generates its test cases from its model. The copy's synthesis is the
+# reference for equivalence. eco/grid_flag.tcl patches the
 # released ECO result, and the stages after it are those of the 1.0 ECO.
 ECO_SOURCE = build/eco/source
 GRID_SYNTH = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_synth
@@ -132,6 +133,8 @@ eco-source:
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < eco/grid_saturated.patch
+	python3 $(ECO_SOURCE)/tests/cases/generate.py > build/eco/cases.log
+	python3 $(ECO_SOURCE)/model/test_model.py
 
 grid-synth: eco-source
 	$(ORFS) FLOW_VARIANT=grid_synth VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" synth
@@ -177,7 +180,8 @@ replaced-cells:
 	sort $(GRID_RESULTS)/6_1_replaced.txt | cmp - runs/grid_flag_replaced.txt
 
 # HAND-OFF VIEWS
-# From the signed-off ECO result, one openroad session a corner and mode, so
+# From the signed-off result of release 1.1 (VIEWS_VARIANT=eco gives those of
+# 1.0), one openroad session a corner and mode, so
 # that each timing model sees only its own corner's libraries. The models
 # are written from a copy of each mode's SDC without set_driving_cell, which
 # write_timing_model would count into every arc. The func session of a
@@ -188,7 +192,10 @@ VIEWS_WORK = build/views_work
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 UNDRIVEN_SDC = $(abspath $(VIEWS_WORK))/acq_engine_$${mode}_undriven.sdc
-VIEWS_RUN = $(ECO) run VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_VARIANT = grid_flag
+VIEWS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VIEWS_VARIANT)
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+  run VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 .PHONY: views views-sdc view-check
 views:
@@ -212,7 +219,7 @@ views:
 	test -s $(VIEWS_DIR)/acq_engine.lef
 	test -s $(VIEWS_DIR)/acq_engine.v
 	test -s $(VIEWS_DIR)/acq_engine_physical.v
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/acq_engine.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/acq_engine.gds
 
 # The sign-off SDC picks its reference registers through the sign-off tool's
 # helper, and the pick differs between corners. Each mode and corner gets a
@@ -238,7 +245,7 @@ views-sdc:
 # only on the verdict's PASS line.
 VIEW_CHECK_DIR = $(abspath $(VIEWS_WORK))/check
 VIEW_CHECK = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)
-VIEW_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/7_view_check.log
+VIEW_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VIEWS_VARIANT)/7_view_check.log
 
 view-check:
 	rm -rf $(VIEW_CHECK_DIR) $(VIEW_CHECK_LOG)
@@ -260,13 +267,13 @@ view-check:
 # SDC, and every port's slack must agree within 1 ps. The session with the
 # sign-off SDC is also compared with sign-off's own figures in SIGNOFF_DIR.
 # HANDOFF_SDC_DIR may point at other hand-off SDC files.
-SIGNOFF_DIR = build/signoff/acq_engine
+SIGNOFF_DIR = build/signoff/acq_engine_eco
 HANDOFF_SDC_DIR = $(VIEWS_DIR)
 HANDOFF_CHECK_DIR = $(abspath $(VIEWS_WORK))/handoff_sdc
 HANDOFF_CHECK_CSV = $(abspath build)/handoff_sdc_check.csv
 HANDOFF_CHECK = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_sdc.tcl HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) \
   SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)"
-HANDOFF_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/7_handoff_sdc_check.log
+HANDOFF_CHECK_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VIEWS_VARIANT)/7_handoff_sdc_check.log
 
 .PHONY: handoff-sdc-check
 handoff-sdc-check:
@@ -282,6 +289,13 @@ handoff-sdc-check:
 	done
 	$(HANDOFF_CHECK) HANDOFF_CHECK_STEP=verdict HANDOFF_CHECK_CSV=$(HANDOFF_CHECK_CSV) RUN_LOG_NAME_STEM=7_handoff_sdc_check
 	grep -q "^HANDOFF SDC PASS" $(HANDOFF_CHECK_LOG)
+
+# The kit's extra DRC rules on a routed result, in a run of its own that
+# takes about an hour on this die (the release bars leave them out)
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/acq_engine_extra_drc.toml -D results=$(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VARIANT) \
+	  --only drc --out build/signoff/drc_extra_$(VARIANT) -j $(NUM_CORES)
 
 # Routed picture, reports/.../6_routed.png of the variant
 picture:

@@ -175,3 +175,19 @@ items.
        edge and the edges on each side.
      - ``bist``: accesses in the cycles where ``bist_en`` rises and falls are
        dropped
+   * - S6
+     - A strong satellite summed over 16 periods at a small GRID_SHIFT brings
+       a run of neighbouring cells to the clip value of 65,535. The list
+       keeps the first of them, so the reported delay or bin can be wrong,
+       and software has no sign that it should search again with a larger
+       GRID_SHIFT. Found by reasoning after release 1.0.
+     - serious
+     - Release 1.1 adds STATUS.GRID_SATURATED, set when the last completed
+       search clipped a bin power or a grid cell in any period, as an ECO
+       on the released layout.
+     - ``saturation`` in the release 1.1 testbench: a bin power that clips
+       in the first period only, a cell sum that clips in the last period
+       only, each of the eight clip sources alone, cells and powers of
+       exactly 65,535 (no clip), ABORT after a clipping period, and the flag
+       across resets of either clock and a BIST abort. Every case checks
+       STATUS bit 7.

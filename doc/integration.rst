@@ -326,3 +326,18 @@ Scan is full, with eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
 The shift models give the block's shift timing to the chip. It can also be
 checked flat with the block's netlist, its SPEF and the ``shift`` SDC of the
 corner.
+
+Spare cells
+-----------
+
+Release 1.1 adds 70 clusters of spare cells for later metal-only changes.
+Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_buf_1``, with every
+input tied low by the cluster's own ``sg13g2_tielo``. The clusters stand next
+to registers on a 200 um grid, with more added until every register has one
+within 150 um (the farthest is 143.7 um away). Their names begin with
+``spare_``, they are marked do-not-touch, and their outputs are open.
+
+There are no spare flip-flops. Tied off, they would fail the clock and chain
+checks, and clocked, they would load the tree. A metal-only change can
+therefore add no state, only combinational logic between existing registers.

@@ -51,7 +51,10 @@ scan_out           out   8                chain outputs, 6:0 on clk_core, 7 on c
 ================== ===== ====== ========= ================================================
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored. ``scan_out`` is
-tied low in the RTL and driven by the chains once they are stitched.
+tied low in the RTL and driven by the chains once they are stitched. Outside
+test it shows the last flip-flop of each chain. Six of the eight have no
+reset, so ``scan_out`` can be unknown after reset in simulation, and the chip
+must not use it outside test.
 
 Sample stream
 -------------
@@ -106,6 +109,9 @@ offset  name             access content
 0x038   CANDIDATES       RO     bits 5:0, candidates sent by the last completed search
 ======= ================ ====== ======================================================
 
+ID identifies the block and its list length. Its byte ``01`` is a fixed
+code and not a revision, so it reads the same in every release.
+
 The six configuration registers (PRN to THRESHOLD_FACTOR) have no reset, so
 that a reset of ``clk_fab`` alone never changes a configuration that the core
 is about to copy. Software must write all six before the first START; until
@@ -122,6 +128,8 @@ bits  field          meaning
 1     BIST_ACTIVE    ``bist_en`` is high, as seen through the synchronizer
 2     CORE_RESET     ``clk_core`` is in reset, as seen through the synchronizer
 6:4   LAST_RESULT    result of the last search (below)
+7     GRID_SATURATED the last search that ended COMPLETE clipped a bin power or
+                     a grid cell (release 1.1 and later, 0 before)
 ===== ============== =============================================================
 
 === ============== ======================================================
@@ -134,7 +142,10 @@ code result        meaning
 4   LOST_TO_RESET  ``clk_core`` was reset while the search ran
 === ============== ======================================================
 
-NOISE_SUM, THRESHOLD and CANDIDATES change only when a search ends COMPLETE.
+NOISE_SUM, THRESHOLD, CANDIDATES and STATUS.GRID_SATURATED change only when
+a search ends COMPLETE. STATUS.GRID_SATURATED reads 0 after ``rst_fab_n``
+until then, and an aborted, BIST-aborted or lost search leaves it as it was.
+The clip rule is given in the specification, section Noncoherent grid.
 
 IRQ_STATUS and irq
 ~~~~~~~~~~~~~~~~~~

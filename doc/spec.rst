@@ -257,6 +257,27 @@ with ``g_m``. In later periods it becomes ``min(cell + g_m, 65535)``. A grid
 word read at cycle ``c`` is written back at cycle ``c + GRID_LATENCY``, which
 is odd and at most 13, so each bank alternates a read and a write.
 
+Clip flag
+~~~~~~~~~
+
+A strong satellite summed over many periods at a small ``GRID_SHIFT`` can
+reach the clip value in a run of neighbouring cells. The list then keeps the
+first of them, and the reported delay or bin can be the wrong one. From
+release 1.1 the block tells software that this happened, so that it can
+search again with a larger ``GRID_SHIFT``.
+
+The flag ``saturated`` is cleared when the first period of a search starts.
+It is set when a value exceeds 65,535 before it is clipped, at either clip
+point:
+
+- a bin power ``g_m`` of any delay, before its ``min``, in any period;
+- a grid cell ``cell + g_m``, before its ``min``, in any period after the
+  first.
+
+A value of exactly 65,535 is no clip. The last period counts as every other
+one. When a search ends COMPLETE, the flag is copied to STATUS.GRID_SATURATED
+together with NOISE_SUM, THRESHOLD and CANDIDATES.
+
 Candidate list
 --------------
 
