@@ -26,7 +26,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # MODEL, CASES AND OWN CHECKS
-.PHONY: cases model-check xcheck bench early ci
+.PHONY: cases model-check xcheck bench eco-bench early ci
 
 cases:
 	python3 tests/cases/generate.py
@@ -51,8 +51,12 @@ early: check
 mutant-proofs:
 	tests/mutants/prove.sh
 
+# Release 1.1 sources: the bench, coverage and mutants of the patched copy
+eco-bench: eco-source
+	signoff run signoff/acq_engine_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench -j $(NUM_CORES)
+
 # CI: every landing
-ci: model-check xcheck mutant-proofs bench early
+ci: model-check xcheck mutant-proofs bench eco-bench early
 
 # ECO ON THE ROUTED DATABASE
 # A variant of the flow that takes the routed design, repairs the limits and
@@ -127,7 +131,7 @@ GRID_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_flag
 GRID_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/grid_flag
 GRID = $(ORFS) FLOW_VARIANT=grid_flag ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells
+.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -172,6 +176,14 @@ grid-flag: grid-synth
 	cp $(GRID_RESULTS)/6_1_fill.sdc $(GRID_RESULTS)/6_final.sdc
 	$(GRID) do-6_report do-gds
 	cat $(GRID_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
+
+# Spare clusters of the ECO result: places, ties and reach. The run target
+# can hide a failing script, so the target passes only on the PASS line.
+SPARE_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/grid_flag/6_spare_report.log
+spare-report:
+	rm -f $(SPARE_LOG)
+	$(GRID) run RUN_SCRIPT=$(CURDIR)/eco/spare_report.tcl RUN_LOG_NAME_STEM=6_spare_report
+	grep -q "^SPARE REPORT PASS" $(SPARE_LOG)
 
 # The filler and decap cells that the ECO cells replaced, which sign-off's
 # frozen check does not count, are listed in a committed file that must
@@ -340,7 +352,7 @@ signoff: finish xcheck
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) release-sums FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) grid-flag FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) replaced-cells FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) replaced-cells spare-report FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=grid_flag
 	SCAN_ODB=6_final.odb RESULTS_DIR=$(GRID_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 	SCAN_ODB=6_final.odb scripts/scan_flush.sh $(GRID_RESULTS) build/scan_flush_grid

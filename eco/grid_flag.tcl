@@ -219,8 +219,12 @@ set new_cells {}
 
 # Yosys holds cells and wires in one namespace, so a net never takes its
 # driver's name.
+set new_nets {}
+
 proc new_net {name} {
-  return [odb::dbNet_create $::block ${name}_net]
+  set net [odb::dbNet_create $::block ${name}_net]
+  lappend ::new_nets $net
+  return $net
 }
 
 # Inputs connect to the copy of a net (ahead of or behind its buffers) that
@@ -424,30 +428,79 @@ foreach inst $new_cells {
 # The split buffer stands beside its flip-flop
 set anchor([$block findInst eco_rdata_13_split]) [$split_flop getLocation]
 
-# NEAREST COPY OF EACH TAPPED NET
-set touched [dict create]
+# NEAREST COPY WITH ROOM
+# Each input of a new cell goes to the copy of its net, ahead of or behind
+# its buffers, that has a pin nearest to the cell's anchor and fewer than
+# eight loads, the fanout limit.
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc copy_with_room {net x y} {
+  set best NULL
+  set best_distance -1
+  foreach copy [copies [source_net $net]] {
+    if {[load_count $copy] >= 8} continue
+    foreach other [$copy getITerms] {
+      if {[$other getInst] in $::new_cells} continue
+      lassign [[$other getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    return [split_copy $net $x $y]
+  }
+  return $best
+}
+
+# Where every copy has eight loads, a new buffer on the copy nearest the
+# anchor takes over that copy's load nearest the anchor, and the new cell
+# shares the buffer.
+set splits 0
+proc split_copy {net x y} {
+  set best NULL
+  set best_distance -1
+  foreach copy [copies [source_net $net]] {
+    foreach other [$copy getITerms] {
+      if {![$other isInputSignal] || [$other getInst] in $::new_cells} continue
+      lassign [[$other getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+  }
+  set copy [$best getNet]
+  set name eco_fanout_$::splits
+  incr ::splits
+  set out [new_net $name]
+  set buffer [add_cell sg13g2_buf_2 $name [dict create A $copy X $out]]
+  set ::anchor($buffer) [[$best getInst] getLocation]
+  $best disconnect
+  $best connect $out
+  note "[$copy getName] has no copy with room: $name takes [[$best getInst] getName]/[[$best getMTerm] getName] from it"
+  return $out
+}
+
 foreach inst $new_cells {
   lassign $anchor($inst) x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set best $net
-    set best_distance -1
-    foreach copy [copies $net] {
-      foreach other [$copy getITerms] {
-        if {[$other getInst] in $new_cells} continue
-        lassign [[$other getInst] getLocation] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $copy
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
-    }
+    if {$net in $new_nets} continue
+    $iterm disconnect
+    $iterm connect [copy_with_room $net $x $y]
   }
 }
 
@@ -617,8 +670,8 @@ close $listing
 
 # CLOCK LEAVES
 # Each new flip-flop hangs on the nearest leaf of its own gated clock, a net
-# that drives only flip-flops and fewer than eight, found through the
-# flip-flops of its unit.
+# that the tree named a leaf or that drives only flip-flops, with fewer than
+# eight sinks, found through the flip-flops of its unit.
 proc leaf_with_room {flop unit_pattern} {
   lassign [$flop getLocation] x y
   set best NULL
@@ -641,7 +694,7 @@ proc leaf_with_room {flop unit_pattern} {
         }
       }
     }
-    if {!$leaf || $sinks >= 8} continue
+    if {!($leaf || [string match *leaf* [$net getName]]) || $sinks >= 8} continue
     lassign [[[net_driver $net] getInst] getLocation] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
@@ -695,7 +748,7 @@ proc join_chain {flop candidates} {
   [$after findITerm SCD] disconnect
   [$flop findITerm SCD] connect $link
   [$after findITerm SCD] connect [[$flop findITerm Q] getNet]
-  [$flop findITerm SCE] connect [[$before findITerm SCE] getNet]
+  [$flop findITerm SCE] connect [copy_with_room [[$before findITerm SCE] getNet] $x $y]
   dict set ::chains $chain [linsert $members [expr {$i + 1}] [$flop getName]]
   note [format "%s on chain %d after %s, %.1f um away" [$flop getName] $chain [$before getName] [expr {$best_distance / double($::dbu)}]]
   return $chain

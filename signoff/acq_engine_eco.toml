@@ -26,8 +26,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # DECKS
-# The kit's extra rules took over 90 minutes a deck on this die; the release
-# leaves them out above 10,000 cells, and the whole run does the same.
+# The kit's extra rules run in a run of their own (make drc-extra), which
+# takes about an hour on this die; the release leaves them out above 10,000
+# cells, and the whole run does the same.
 [decks]
 extra_rules = false
 
