@@ -131,7 +131,7 @@ GRID_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_flag
 GRID_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/grid_flag
 GRID = $(ORFS) FLOW_VARIANT=grid_flag ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report
+.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report eco-paths
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -176,6 +176,14 @@ grid-flag: grid-synth
 	cp $(GRID_RESULTS)/6_1_fill.sdc $(GRID_RESULTS)/6_final.sdc
 	$(GRID) do-6_report do-gds
 	cat $(GRID_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
+
+# Slack on the ECO's own paths at slow and fast, from the ECO's extraction
+eco-paths:
+	for corner in slow fast; do \
+	  rm -f $(GRID_REPORTS)/6_1_fill_eco_paths_$$corner.rpt; \
+	  $(GRID) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/grid_flag_paths.tcl RUN_LOG_NAME_STEM=6_1_fill_eco_paths_$$corner && \
+	  test -s $(GRID_REPORTS)/6_1_fill_eco_paths_$$corner.rpt || exit 1; \
+	done
 
 # Spare clusters of the ECO result: places, ties and reach. The run target
 # can hide a failing script, so the target passes only on the PASS line.
