@@ -93,18 +93,19 @@ Clock insertion
 
 The figures are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the clock pins, printed by ``make view-check`` on
-the result of the clean-checkout ``make signoff`` at commit 1c90215. The last
-column is the largest share that the block's own 5% derate adds to an input's
-setup or hold figure.
+the release 1.1 result, whose database is that of the clean-checkout
+``make signoff`` at commit 0c47065. The last column is the largest share that
+the block's own 5% derate adds to an input's setup or hold figure. Release
+1.0 differed by 2 ps at most.
 
 =========== ================= ================ ================ ================
 clock       corner            insertion min    insertion max    derate share
 =========== ================= ================ ================ ================
-clk_core    slow_1p08V_125C   0.777 ns         2.024 ns         240 ps
+clk_core    slow_1p08V_125C   0.777 ns         2.023 ns         240 ps
 clk_core    typ_1p20V_25C     0.526 ns         1.309 ns         150 ps
-clk_core    fast_1p32V_m40C   0.384 ns         0.917 ns         99 ps
-clk_fab     slow_1p08V_125C   0.742 ns         0.773 ns         295 ps
-clk_fab     typ_1p20V_25C     0.504 ns         0.531 ns         177 ps
+clk_core    fast_1p32V_m40C   0.385 ns         0.919 ns         99 ps
+clk_fab     slow_1p08V_125C   0.742 ns         0.773 ns         296 ps
+clk_fab     typ_1p20V_25C     0.503 ns         0.530 ns         177 ps
 clk_fab     fast_1p32V_m40C   0.363 ns         0.389 ns         110 ps
 =========== ================= ================ ================ ================
 
@@ -143,10 +144,11 @@ Fill and design rules
 
 The block has no metal fill, only filler and decap cells in its rows. The
 chip's fill must cover the block's area on every layer, and the chip's
-density rules must be run over it. The kit's extra DRC rules were not run on
-the block either, because the release leaves them out above 10,000 cells.
-The chip's run of those rules must cover the block's area on the merged
-layout.
+density rules must be run over it. The kit's extra DRC rules take hours on
+this die and were run apart from sign-off. Every deck that finished found
+nothing, but the latch-up deck did not finish on either release
+(``runs/grid_flag_eco.rst``). The chip's run of those rules must therefore
+cover the block's area on the merged layout.
 
 Antennas
 --------
@@ -224,22 +226,23 @@ corner, and a session must read the file of the corner that it times. The
 files are meant for the block's own netlist and SPEF, and are not
 constraints for the chip.
 
-``make views`` takes the registers from the routed design. On the 1.0
-release database both modes pick these:
+``make views`` takes the registers from the routed design. On the 1.1
+result both modes pick these:
 
 =========== ============= ====================================================
 clock       corner        reference pin
 =========== ============= ====================================================
 clk_core    slow, typical ``u_fft/corr_lanes[2]$_DFF_PN0_/CLK``
-clk_core    fast          ``u_fft/u_butterfly/bypass_imag[10]$_DFF_P_/CLK``
-clk_fab     slow          ``u_fab_regs/noise_sum[25]$_DFFE_PN0P_/CLK``
-clk_fab     typical       ``u_fab_regs/cfg_carrier_step[15]$_DFF_P_/CLK``
-clk_fab     fast          ``u_fab_regs/threshold[16]$_DFFE_PN0P_/CLK``
+clk_core    fast          ``u_bist_bus/west_bm[23]$_DFF_P_/CLK``
+clk_fab     slow          ``u_fab_regs/hrdata[20]$_DFF_PN0_/CLK``
+clk_fab     typical       ``u_fab_regs/cfg_threshold_factor[5]$_DFF_P_/CLK``
+clk_fab     fast          ``u_cdc_bridge/u_busy_sync/first_stage$_DFF_P_/CLK``
 =========== ============= ====================================================
 
 No single ``clk_core`` register comes within 1 ps of the pick at all three
-corners. The slow corner's register arrives 1.4 ps before the fast corner's
-pick at the fast corner.
+corners, so each corner has an SDC of its own. On the 1.0 release database
+the slow corner's register arrived 1.4 ps before the fast corner's pick at
+the fast corner.
 
 ``make handoff-sdc-check`` times each mode and corner in two sessions on the
 hand-off netlist and SPEF, one with the sign-off SDC and its helper and one
@@ -250,10 +253,11 @@ also give sign-off's own figures at every output port and at the worst
 endpoint of each input port's paths, and pick the same registers. The
 table is written to ``build/handoff_sdc_check.csv``.
 
-On the 1.0 release database the check passed in both modes at all three
-corners. Under either SDC, 398 ports have a constrained path, and the other
-twelve are the clocks, ``scan_mode``, ``scan_en`` and the unused AHB-Lite
-inputs.
+On the 1.1 result the check passed in both modes at all three corners, as
+it had on the 1.0 release database. Under either SDC, 398 ports have a
+constrained path, and the other twelve are the clocks, ``scan_mode``,
+``scan_en`` and the unused AHB-Lite inputs. Sign-off's own figures came from
+a whole sign-off run on the same database.
 
 ====== ================= ========= ============ ===============================
 mode   corner            figures   largest      sign-off SDC session against
@@ -262,15 +266,15 @@ mode   corner            figures   largest      sign-off SDC session against
 func   slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
 func   typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
 func   fast_1p32V_m40C   795       0.000 ps     736 figures within 0.003 ps
-shift  slow_1p08V_125C   795       0.000 ps     739 figures within 0.009 ps
+shift  slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
 shift  typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
-shift  fast_1p32V_m40C   795       0.000 ps     736 figures within 0.006 ps
+shift  fast_1p32V_m40C   795       0.000 ps     736 figures within 0.004 ps
 ====== ================= ========= ============ ===============================
 
-With the ``clk_core`` pin of the functional slow file replaced by that of
-``u_fft/exponent[0]``, which arrives 4.7 ps later at slow, the check failed
-on all 616 figures of the ``clk_core`` ports, by 4.9 ps in setup and 4.4 ps
-in hold.
+On the 1.0 release database, with the ``clk_core`` pin of the functional slow
+file replaced by that of ``u_fft/exponent[0]``, which arrives 4.7 ps later at
+slow, the check failed on all 616 figures of the ``clk_core`` ports, by
+4.9 ps in setup and 4.4 ps in hold.
 
 Sample stream
 -------------

@@ -31,9 +31,15 @@ repair, whole sign-off (PASS)
 (PASS)
 ``closure`` clean run at            GDS after the ECO  +0.663    0        +0.040      0        0      630,841 um2, 56.0%
 ``1c90215``, whole sign-off (PASS)
+``grid_flag_eco`` trial, whole      GDS after the      +0.663    0        +0.041      0        0      636,279 um2, 56.1%
+sign-off (record only failed)       grid flag ECO
+``grid_flag_eco`` clean run at      GDS after the      +0.663    0        +0.041      0        0      636,279 um2, 56.1%
+``0c47065``, whole sign-off (PASS)  grid flag ECO
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
-Records: ``closure.rst`` (ECO hold against sign-off, clock branches, SRAM
+Records: ``grid_flag_eco.rst`` (release 1.1, the grid flag ECO on the 1.0
+layout, with ``grid_flag_replaced.txt``, the filler and decap cells that its
+cells replaced, and ``release_1.0.sha1``), ``closure.rst`` (ECO hold against sign-off, clock branches, SRAM
 input slew, decap cells, the clean run; picture ``routed.png``, the clean
 run's ECO result, reduced with ImageMagick), ``first_placement.rst``,
 ``placement_scan.rst``, ``rtl_bench.rst``, ``first_route.rst``,

@@ -261,4 +261,40 @@ picosecond. ``u_fab_regs`` is the exception, because the log gives the
 Release 1.1
 -----------
 
-The figures of this release follow from the 1.1 run.
+The same script on the 1.1 ECO result, whose database is bit for bit that of
+the clean-checkout run at ``0c47065``. The three worst setup paths and the
+worst hold path are those of 1.0 to the picosecond, and no unit's worst
+register path moved by more than 20 ps::
+
+    SETUP 1 slack +0.663 ns, setup at clk_core
+      from   cand_ready (port)
+      to     u_list/read_select[1]$_DFFE_PN0P_/D
+    UNIT u_grid slack +1.807 ns, setup at clk_core
+      from   u_doppler/power_delay[0]$_DFFE_PN0P_/Q
+      to     u_grid/bank1_din[13]$_DFF_PN0_/D
+      stage  1.501 ns largest, u_grid/_1620_ sg13g2_xnor2_1 driving 145.5 fF
+    UNIT u_doppler slack +2.120 ns, setup at clk_core
+      from   u_doppler/scale_shift[4]$_SDFF_PP0_/Q
+      to     u_doppler/power[58]$_SDFF_PP1_/D
+    HOLD slack +0.041 ns, hold at clk_core
+      from   u_bist_bus/south_bist_bm[49]$_DFF_P_/Q
+      to     u_fft/code_din[49]$_DFF_PN0_/SCD
+
+``u_grid`` lost 4 ps and ``u_doppler`` 20 ps, which is what one more load
+on each carry and bin-power select net costs. The ECO's own paths
+(``make eco-paths``) are far from limiting:
+
+=========================================== ============ ============
+path                                        setup, slow  hold, fast
+=========================================== ============ ============
+into ``u_doppler/power_clipped``            +2.14 ns     +0.52 ns
+into ``u_grid/saturated``                   +1.98 ns     +0.34 ns
+into ``u_fab_regs/grid_saturated``          +7.92 ns     +0.51 ns
+into ``u_fab_regs/hrdata[7]``               +17.29 ns    +0.44 ns
+new scan links (to the next flip-flop)      --           +0.21 ns
+through ``eco_rdata_13_split``              +4.86 ns     --
+=========================================== ============ ============
+
+The grid flag's setup comes from the carry chain of the cell sums, which
+reaches the flag two gates after the carry. The crossing into
+``u_fab_regs/grid_saturated`` is bounded by its 9.433 ns maximum delay.

@@ -1,0 +1,196 @@
+Release 1.1: the grid flag ECO
+==============================
+
+Release 1.1 adds STATUS.GRID_SATURATED (specification, section Noncoherent
+grid) as a functional ECO on the released 1.0 layout, so that the cells,
+pins, outline and clock insertion that the chip has placed stay as they are.
+The 1.0 RTL and flow are unchanged. ``make signoff`` rebuilds the 1.0 result
+first, and ``eco/grid_flag.tcl`` patches it.
+
+Start
+-----
+
+The start is the 1.0 ECO result (``results/.../eco/6_final.odb``) that this
+checkout's flow rebuilds at seven threads. Its checksums are held in
+``runs/release_1.0.sha1``: the database's SHA-1, and a SHA-1 of the GDS with
+the write dates of its headers masked, since KLayout writes the date into
+every GDS.
+
+In the clean-checkout run at ``0c47065`` (seven threads, empty build
+folder), the rebuilt base flow's ``6_final.odb`` had the SHA-1
+``50d5f1f7363044223a6bc9191f6b15cbfb97947c`` and the rebuilt start the
+SHA-1 ``e79d46b8f2c959e864e5a6f25e41c45d6c19908f``, both those of the 1.0
+release run, and the GDS sum matched as well::
+
+    START EQUALS RELEASE 1.0
+    e79d46b8f2c959e864e5a6f25e41c45d6c19908f  6_final.odb
+    a602f63087812ed249f221b277b851267420d57d  6_final.gds (dates masked)
+
+The ECO timing of the rebuilt start's rounds equalled that of the release
+run at every stage (setup +0.663 ns and hold +0.085 ns at slow, +3.043 and
++0.040 ns at fast). The start is therefore the released layout, and its
+figures are those of ``runs/signoff.csv`` of release 1.0 (setup +0.663 ns
+slow, hold +0.040 ns fast, cell area 630,841 um2, power 49.92 mW).
+
+Patch
+-----
+
+No tool computes a functional patch here, so the patch is written out from
+the 1.1 synthesis (``make grid-synth``, the same Yosys script on the patched
+copy of the sources). The cone that differs is three new flip-flops and the
+read data of STATUS bit 7:
+
+======================================= ===================================
+register                                next state
+======================================= ===================================
+``u_doppler/power_clipped``             any of the four bin powers clipped,
+                                        registered with the powers
+``u_grid/saturated``                    cleared at the start of the first
+                                        period, set by a write of a clipped
+                                        power or a clipped cell sum
+``u_fab_regs/grid_saturated``           the core flag, taken with NOISE_SUM
+``u_fab_regs/hrdata[7]``                gains STATUS bit 7 when STATUS is
+                                        read
+======================================= ===================================
+
+The script taps what the released netlist already has. The saturation
+select of each bin power is the one net that the D gates of its 16
+``power`` flip-flops share, and the carry of each cell sum is the one net
+that the D gates of its 32 ``bank0_din`` and ``bank1_din`` flip-flops share.
+Synthesis folded the top bits of some cells differently, so the search takes
+the net that most bits share, first at the D gate and then one gate back,
+and counts its inversions to D::
+
+    power cell 0: u_doppler/_06448_ in 15 of 16 D gates, 1 inversions
+    grid cell 0: u_grid/_0426_ in 32 of 32 D gates, 1 inversions
+    grid cell 3: u_grid/_0670_ in 26 of 32 D gates, 0 inversions
+    result enable: u_fab_regs/_414_ in 35 of 35 D gates, -1 inversions
+    read enable: u_fab_regs/_263_ in 32 of 32 D gates, 0 inversions
+    taps result hold u_fab_regs/_414_, read enable u_fab_regs/_263_, status select u_fab_regs/_333_
+
+Equivalence with the 1.1 synthesis judges these choices, and it passed on
+the first trial patch. No tap is on a grid read capture flip-flop. The grid
+flag has two gate levels after the carries, because the sums are the grid's
+read-modify-write path.
+
+Each input of a new cell goes to the copy of its net, ahead of or behind its
+buffers, that has a pin nearest the cell and fewer than eight loads. The
+first trial joined nets that already had eight, and sign-off found six pins
+at a fanout of nine. Three bin-power selects have no copy with room, and a
+new buffer there takes over the old load nearest the new cell.
+
+Placement
+---------
+
+Each new cell takes the nearest run of abutting filler or decap cells (or
+free sites) at least as wide as the cell, in the rows next to the mean place
+of the start cells on its nets. Those filler and decap cells are removed and
+listed in ``runs/grid_flag_replaced.txt``, which ``make signoff`` compares
+with the run's own list. Sign-off's frozen check does not count filler and
+decap cells, and failed on an ``except`` list that named them, so the list
+is kept there instead. No start cell moves, resizes or goes.
+
+Scan and clocks
+---------------
+
+The two ``clk_core`` flip-flops go on chains 4 and 5, which had 522, after
+the chain's flip-flop nearest them, and the ``clk_fab`` one on chain 7. Each
+hangs on the nearest leaf of its own gated clock with fewer than eight
+sinks. The chain check, the scan flush, the clock check and the four-state
+check run on the ECO's result and its own chain list.
+
+Spare cells
+-----------
+
+Seventy clusters of two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one
+``mux2_1`` and one ``buf_1``, each tied low by its own ``tielo``, stand next
+to the register nearest each point of a 200 um grid, with more added at the
+farthest register until every register has a cluster within 150 um.
+``eco/spare_report.tcl`` checks the ties and the reach on the routed result.
+
+Electrical margin
+-----------------
+
+``u_grid_ram1/rdata[13]`` drove 297.9 fF of 300 at slow, most of it in two
+wires to the grid sum and the BIST read mux. ``eco_rdata_13_split``, a
+``buf_4`` beside the flip-flop, now drives the two loads farther than 50 um.
+
+Result
+------
+
+The clean-checkout ``make signoff`` at ``0c47065`` (seven threads, empty
+build folder) rebuilt the start, ran the ECO and its own checks, and gave
+SIGNOFF PASS with ``frozen`` and ``equiv`` judged. Its ECO result is bit for
+bit that of the trial at four threads (``6_final.odb`` SHA-1
+``7d5076c5ab6b43bc272b56ba471f24812f8d2817``, GDS sum ``2b865c1c...`` with
+the dates masked). The own checks on the result::
+
+    SCAN CHECK PASS 3837 scan flip-flops on 8 chains, lengths 523 523 523 522 523 523 522 178
+    SCAN FLUSH PASS 8 chains shifted a 72-bit marked pattern, no macro enable during shift
+    XCHECK PASS
+    SPARE 70 clusters, ... 3837 registers, farthest u_sequencer/fft_lane\[1\]$_DFFE_PN0P_ at 143.7 um
+    CLOCK CHECK slow clk_core: insertion 2.067 ns mean, 1.777 to 2.254 ns, spread 0.477 ns
+    CLOCK CHECK fast clk_core: insertion 0.916 ns mean, 0.809 to 0.988 ns, spread 0.179 ns
+    CLOCK CHECK PASS
+
+======================================= ================ ================
+figure                                  1.0              1.1
+======================================= ================ ================
+setup, func, slow / typical / fast      +0.663 / +2.198  +0.663 / +2.198
+                                        / +3.043 ns      / +3.043 ns
+hold, func, slow / typical / fast       +0.085 / +0.062  +0.085 / +0.062
+                                        / +0.040 ns      / +0.041 ns
+setup, shift, slow                      +17.495 ns       +17.474 ns
+hold, shift, slow / typical / fast      +0.171 / +0.083  +0.171 / +0.083
+                                        / +0.040 ns      / +0.041 ns
+register spread, slow / fast            0.477 / 0.178 ns 0.477 / 0.179 ns
+clock insertion, slow mean              2.067 ns         2.067 ns
+worst capacitance, slow                 297.9 fF         290.5 fF
+worst SRAM input slew, slow             0.538 ns         0.538 ns
+cells placed                            43,617           44,266
+cell area                               630,841 um2      636,279 um2
+power on the workload                   49.92 mW         49.93 mW
+IR drop, VDD                            0.103%           0.103%
+cells added / removed / moved           --               649 / 0 / 0
+nets routed again                       --               306
+======================================= ================ ================
+
+The shift setup moved because the new ``clk_core`` flip-flops joined chains 4
+and 5. Chains are 522 to 523 long on ``clk_core`` and 178 on ``clk_fab``.
+Sign-off counts 306 nets routed again, where the script destroyed the wires
+of 116. The other 190 are neighbours that the detailed router moved while it
+cleared its violations around the new wires.
+
+Electrical margin
+~~~~~~~~~~~~~~~~~
+
+The split took ``rdata[13]`` off the list, but the bar of no pin within 5%
+of its limit at slow was not met. With a design limit of 285 fF at slow,
+and each pin then compared with its own Liberty limit, two pins remain::
+
+    0.968 u_corr_ram0/rdata[33]$_DFF_P_/Q 0.2905 pF of 0.300, sg13g2_sdfrbpq_1
+    0.953 u_grid_ram1/rdata[46]$_DFF_P_/Q 0.2860 pF of 0.300, sg13g2_sdfrbpq_1
+
+Both are SRAM read capture flip-flops with long wires to the far logic, like
+``rdata[13]``. This was found on the ECO's trial result after the release
+run had started, and the same split is the fix for the next ECO. No pin's
+slew is within 5% of its limit (worst 0.538 of 0.595 ns, 90.4%).
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+``make drc-extra`` runs ``signoff run --only drc`` with ``extra_rules =
+true`` (``signoff/acq_engine_extra_drc.toml``, patience 12) in a run of its
+own.
+
+======================== ============================ ============================
+deck                     start (1.0 layout)           1.1 result
+======================== ============================ ============================
+main tables              0                            0
+extra 1, 2, 3, 5         0                            0
+extra 0                  0 (2 h 34 min on one core)   running
+extra 4 (latch-up)       not finished                 running
+======================== ============================ ============================
+
+No marker was found, old or new, in any deck that finished.
+

@@ -10,47 +10,58 @@ AHB-Lite.
 
 ![routed layout, Metal5 and the grid left out](runs/routed.png)
 
-`make signoff` from a clean clone at commit 1c90215 (seven threads, empty
-build folder) gave **SIGNOFF PASS**: 29 checks passed at the slow, typical
-and fast corners in both modes, with DRC, LVS, gate-level simulation,
-equivalence, power and IR drop, and the project's own scripts (four-state
-check, floorplan and chain checks, scan flush, clock check, feed points)
-passed in the same run. Every figure below is from that run
-(`runs/closure.rst`, recorded in `runs/signoff.csv`) unless the row says
-otherwise. The kit's extra DRC rules and the density rules were not run (the
-release leaves them out above 10,000 cells).
+Release 1.1 adds STATUS.GRID_SATURATED, which tells software that a search
+clipped a bin power or a grid cell, as a functional ECO on the 1.0 layout
+(`runs/grid_flag_eco.rst`). The 1.0 RTL and flow are unchanged: `make
+signoff` rebuilds the 1.0 result, checks it against the release's checksums,
+applies the ECO (`eco/`) and signs off the result with `[frozen]`.
 
-**Release 1.0** is commit 2548f9b (tag `v1.0`), which adds that run's record
-and these notes and changes nothing that the flow reads. In the same clone at
-2548f9b, `make release-check` applied the release bars to that run's result
-and compared its figures with the record: **SIGNOFF PASS** under
-`--release`, 30 checks passed, the record's 14 figures equal. The full
-`make signoff` was not repeated at 2548f9b. `make views` and
-`make view-check` on the same result passed at all three corners, with the
-worst model-to-block difference 2.4 ps (`doc/integration.rst`).
+`make signoff` from a clean clone at commit 0c47065 (seven threads, empty
+build folder, 2 h 44 min) rebuilt the 1.0 layout bit for bit (the release's
+database SHA-1 and GDS sum), ran the ECO and gave **SIGNOFF PASS** for
+release 1.1: 30 checks passed at the slow, typical and fast corners in both
+modes, with `frozen` and `equiv` judged, DRC, LVS, gate-level simulation on
+the ECO's netlist, power and IR drop. The project's own scripts passed in
+the same run on the ECO's result (chain check, scan flush, four-state check,
+clock check, spare report, feed points). The run wrote its rows of
+`runs/signoff.csv`, and every figure below is from it unless the row says
+otherwise. The kit's extra DRC rules ran apart (see the open items).
+
+## Releases
+
+| version | commit | run | change |
+|---|---|---|---|
+| 1.0 | 2548f9b | clean-checkout `make signoff` at 1c90215, SIGNOFF PASS; `make release-check` at 2548f9b, PASS | first release |
+| 1.1 | the commit that records the run at 0c47065 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the rdata[13] split, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 
 ## Targets
+
+The measured column is release 1.1, from the clean-checkout `make signoff`
+at 0c47065 (`runs/signoff.csv`, `runs/grid_flag_eco.rst`). Release 1.0's
+figure follows where the ECO changed it.
 
 | target | specification | measured |
 |---|---|---|
 | throughput | at most 125,000 cycles a pass | 115,561 (bench `+test=workload`) |
-| bit-exact results | against the reference model | 13 of 13 bench items, 18 of 18 gate-level |
-| setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | +0.663 ns func, +17.495 ns shift |
+| bit-exact results | against the reference model | 14 of 14 bench items, 20 of 20 gate-level (1.0: 13 and 18) |
+| setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | +0.663 ns func, +17.474 ns shift (1.0: +17.495) |
 | setup at typical and fast | | +2.198 and +3.043 ns func |
-| hold | 50 ps uncertainty | +0.040 ns fast, +0.062 typical, +0.085 slow (func); shift +0.040, +0.083, +0.171 |
+| hold | 50 ps uncertainty | +0.041 ns fast, +0.062 typical, +0.085 slow (func); shift +0.041, +0.083, +0.171 (1.0: +0.040 fast) |
 | ECO timing against sign-off | | within 1 ps at slow and fast on the same database |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.538 of 0.595 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.538 of 0.595 ns; worst capacitance 290.5 of 300 fF (1.0: 297.9) |
+| electrical margin (ECO) | no pin within 5% of its capacitance or slew limit at slow | not met: two capture flip-flop outputs at 96.8% and 95.3% of 300 fF |
 | SRAM clock advance (plan) | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.913 ns and 0.390 ns |
-| register arrival spread (plan) | at most 0.5 ns | 0.477 ns slow, 0.178 ns fast |
-| clock skew and port skew | within sign-off's bars | 0.473 ns, 0.193 ns, clock slew 89.5 ps at typical |
-| clock insertion (mean register arrival) | | 2.121 ns slow, 1.345 ns typical, 0.916 ns fast on `clk_core` |
-| cells | about 31,000 planned, 62,000 ceiling | 35,441 synthesized, 32,698 logic cells, 43,617 placed |
-| outline | 3:1, 53% at first synthesis; die area at most 4,468,100 um2 | 3659.52 x 1220.94 um, 4,468,054 um2, 56.0% placed |
-| scan | full scan, 7 + 1 chains | 3,834 flip-flops in chains of 522 to 523 and 177, flush passes |
-| decoupling | | 29,936 decap cells, 1,000 pF (the workload switches 0.33 nF a cycle) |
-| coverage | 90% lines and branches | 97.2% lines, 95.8% branches |
-| mutants | at least 85%, 70% control | 27 of 30, 18 of 20 control; three more proved equivalent (`runs/rtl_bench.rst`) |
-| power | | 49.92 mW on the workload at typical (macros 21.06, clock 11.68) |
+| register arrival spread (plan) | at most 0.5 ns | 0.477 ns slow, 0.179 ns fast (1.0: 0.178) |
+| clock skew and port skew | within sign-off's bars | 0.472 ns, 0.193 ns, clock slew 89.5 ps at typical |
+| clock insertion (mean register arrival) | | 2.121 ns slow, 1.346 ns typical, 0.916 ns fast on `clk_core` |
+| cells | about 31,000 planned, 62,000 ceiling | 35,369 synthesized (1.1 RTL), 32,654 logic cells, 44,266 placed |
+| ECO (frozen) | start cells keep their places | 649 cells added (19 of the function and the splits, 630 spare), 0 removed, resized or moved, 306 nets routed again |
+| outline | 3:1, 53% at first synthesis; die area at most 4,468,100 um2 | 3659.52 x 1220.94 um, 4,468,054 um2, 56.1% placed |
+| scan | full scan, 7 + 1 chains | 3,837 flip-flops in chains of 522 to 523 and 178, flush passes |
+| decoupling | | 29,834 decap cells, 996.6 pF (102 gave way to ECO cells) |
+| coverage | 90% lines and branches | 98.2% lines, 97.1% branches |
+| mutants | at least 85%, 70% control | 27 of 30, 18 of 20 control |
+| power | | 49.93 mW on the workload at typical (macros 21.06, clock 11.68) |
 | static IR drop | 3% a rail | 0.103% VDD, 0.100% VSS, fed from the chip grid's crossings |
 | routing and antennas | no violation | 0 and 0 |
 | DRC and LVS | no violation | 0 markers (590 main rules), 0 opens, 0 shorts |
@@ -69,36 +80,45 @@ in the commit: the BIST bus keeps one row-stage register copy per macro row
 showed the far SRAM inputs 5 ps inside their slew limit. The outline is
 fixed: 3659.52 x 1220.94 um, 4,468,054 um2 (`LOGIC_AREA_UM2` in
 `flow/config.mk`, held by `scripts/check_floorplan.tcl` and by the locked
-die-area goal).
+die-area goal). Release 1.1 leaves `rtl/` as it is and changes a copy
+through `eco/grid_saturated.patch`.
 
 ## Open items
 
-- Register spread at the slow corner is 0.477 ns against the plan's 0.5 ns.
-  The new register branches were padded on placement estimates and came out
-  about 0.2 ns early once extracted, because the flow estimates clock wires
-  at Metal2's resistance and the branches carry long wires
-  (`runs/closure.rst`). A trial with the clock wire estimate at 0.9 ohm/um
-  gave 0.374 ns on the routed design before the ECO. A clock wire estimate
-  fitted to the extraction, or buffers every 100 um along the branches, is
-  the next step, and neither has been through sign-off.
-- The kit's extra DRC rules and the density rules have not been run on a
-  routed design; on the first route the extra decks ran over 90 minutes each
-  and were stopped.
-- The architecture places the AHB-Lite slave in the west column and the
-  sample front end in the south-east stretch. Regions for both stopped the
-  global placer (GPL-0304), so the placer's own positions stand
-  (`runs/placement_scan.rst`).
-- Two mutants still survive with no test and no proof: the Doppler abort
-  that leaves `power_valid` high one cycle longer, which delays the end of an
-  aborted search by one cycle where the interface document sets no bound,
-  and the FFT exponent written at every inverse edge, whose proof would need
-  several units together. The proof of the FFT direction flag replaces the
-  two multipliers by a free stand-in with one stated assumption
-  (`runs/rtl_bench.rst`).
+- The electrical margin that release 1.1 set itself is not met. The ECO
+  split the worst net of 1.0 (`u_grid_ram1/rdata[13]`, 297.9 fF of 300 at
+  slow), and two other grid and correlation read capture flip-flops are then
+  the worst: `u_corr_ram0/rdata[33]` at 290.5 fF (96.8%) and
+  `u_grid_ram1/rdata[46]` at 286.0 fF (95.3%). Both drive long wires to the
+  far logic, like the one that was split, and the same split is the fix. It
+  was found on the ECO's result after the release run had started.
+- Register spread at the slow corner is 0.477 ns against the plan's 0.5 ns,
+  as in 1.0. The register branches were padded on placement estimates that
+  take clock wires at Metal2's resistance (`runs/closure.rst`).
+- The kit's extra DRC rules: on the rebuilt start (the 1.0 layout), the main
+  tables and five of the six extra decks found nothing, and the latch-up
+  deck had not finished after several hours. On the 1.1 result the main
+  tables and four extra decks found nothing, and two were still running
+  when this release was recorded (`runs/grid_flag_eco.rst`). The density
+  rules were not run.
+- Sign-off's frozen check does not count filler and decap cells, and an
+  `except` list that names them fails, so the 1,397 that ECO cells replaced
+  are listed in `runs/grid_flag_replaced.txt` instead.
+- The AHB-Lite slave and the sample front end have no fences: regions for
+  both stopped the global placer (GPL-0304), so the placer's own positions
+  stand (`runs/placement_scan.rst`).
+- Two mutants of 1.0 still survive with no test and no proof, the Doppler
+  abort that leaves `power_valid` high one cycle longer and the FFT
+  exponent written at every inverse edge (`runs/rtl_bench.rst`). In the 1.1
+  logic, a lost reset of `u_grid.saturated` cannot be seen at a port, since
+  every completed search clears it first, and the `rounded[m][16]` term of a
+  bin power clip is redundant, since no sum of two squares in range reaches
+  it alone.
 - The timing models carry no OCV derate of their own
   (`doc/integration.rst`).
-- The worst capacitance at the slow corner is a capture flip-flop output at
-  297.9 fF of 300.
+- `scan_out` has no defined value outside test, because six chains end on
+  flip-flops without reset (interface document). The four-state check
+  leaves it out.
 
 ## Using it
 
@@ -112,38 +132,51 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's checks, the four-state check in Icarus, the mutant
 proofs (`tests/mutants/prove.sh`), `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through placement with the
-constraint, floorplan and scan chain checks, and `signoff run --early` on the
-placed database.
+lock,design,bench,coverage,mutants` on the 1.0 sources and on the patched
+1.1 copy (`make eco-bench`), the flow through placement with the constraint,
+floorplan and scan chain checks, and `signoff run --early` on the placed
+database.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to GDS
-(`build/flow`), the four-state check, the floorplan and chain checks, the scan
-shift simulation, the ECO stage on the routed database (`make eco`, flow
-variant `eco`, two rounds, each timed from its own extraction), the clock
-check (`scripts/check_clock.tcl`), the comparison of the IR feed points with
-the grid, and the whole `signoff run` on the ECO's result, which writes
+`make signoff` rebuilds everything from a clean checkout. For release 1.0 it
+runs the flow to GDS (`build/flow`), the four-state check, the floorplan and
+chain checks, the scan shift simulation and the ECO stage on the routed
+database (`make eco`, flow variant `eco`, two rounds, each timed from its own
+extraction), and compares that result's checksums with those of the 1.0
+release (`make release-sums`, `runs/release_1.0.sha1`). For release 1.1 it
+then builds the patched copy of the sources and its synthesis
+(`make eco-source grid-synth`), applies the grid flag ECO (`make grid-flag`,
+flow variant `grid_flag`), checks the replaced filler and decap cells
+against `runs/grid_flag_replaced.txt`, reports the spare clusters, and runs
+the clock check, the comparison of the IR feed points with the grid, the
+chain check, the scan shift simulation and the four-state check on the
+ECO's netlist. Last comes the whole `signoff run` of
+`signoff/acq_engine_eco.toml` on the ECO's result, which writes its rows of
 `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--release` applies the
 release bars instead and compares its figures with that record, and
-`make release-check` does the same on the result of an earlier run. `make views`
-then writes the hand-off views into `build/views` (GDS, LEF, Liberty of both
-modes at three corners, netlists, SPEF, and a self-contained SDC per mode and
-corner). `make view-check` compares the timing models with the routed block,
-and `make handoff-sdc-check` compares the slack at every port under the
-hand-off SDC with that under the sign-off SDC (`doc/integration.rst`).
+`make release-check` does the same on the result of an earlier run.
+`make views` then writes the hand-off views of release 1.1 into
+`build/views` (GDS, LEF, Liberty of both modes at three corners, netlists,
+SPEF, and a self-contained SDC per mode and corner). `make view-check`
+compares the timing models with the routed block, and
+`make handoff-sdc-check` compares the slack at every port under the hand-off
+SDC with that under the sign-off SDC (`doc/integration.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make finish`
 (into `build/flow`, or `FLOW_DIR`), `make eco`, `make clock-check`,
 `make picture`, `make worst-paths VARIANT=eco` (worst paths of a routed
-result, `runs/worst_paths.rst`), `make compare-rc COMPARE_SPEF=...`,
-`make decap-capacitance`, `make cases` (regenerates `tests/cases/` from the
-model), `make model-check`, `make xcheck` (on a routed netlist instead of the
-RTL with `XCHECK_NETLIST=path/6_final.v`), `make mutant-proofs`, `make bench`.
+result, `runs/worst_paths.rst`), `make eco-paths` (the ECO's own paths),
+`make drc-extra VARIANT=...` (the kit's extra DRC rules, about three hours),
+`make compare-rc COMPARE_SPEF=...`, `make decap-capacitance`, `make cases`
+(regenerates `tests/cases/` from the model), `make model-check`,
+`make xcheck` (on a routed netlist instead of the RTL with
+`XCHECK_NETLIST=path/6_final.v`), `make mutant-proofs`, `make bench`.
 
 ## Contents
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `acq_engine` |
+| `rtl/` | SystemVerilog, one module per file, top `acq_engine` (release 1.0) |
+| `eco/` | release 1.1: the patch of the RTL, model, cases and testbench, the ECO script on the 1.0 layout, and its reports |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and its checks |
 | `tests/cases/` | generated test cases and their generator, the decap deck; `tests/xcheck/`, `tests/scan/` own benches; `tests/mutants/` proofs of surviving mutants |
