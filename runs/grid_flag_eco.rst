@@ -155,11 +155,11 @@ cells added / removed / moved           --               649 / 0 / 0
 nets routed again                       --               306
 ======================================= ================ ================
 
-The shift setup moved because the new ``clk_core`` flip-flops joined chains 4
-and 5. Chains are 522 to 523 long on ``clk_core`` and 178 on ``clk_fab``.
-Sign-off counts 306 nets routed again, where the script destroyed the wires
-of 116. The other 190 are neighbours that the detailed router moved while it
-cleared its violations around the new wires.
+The shift setup lost 21 ps, and its worst path was not examined. Chains are
+522 to 523 long on ``clk_core`` and 178 on ``clk_fab``. Sign-off counts 306
+nets routed again, where the script destroyed the wires of 116. We take the
+other 190 to be neighbours that the detailed router moved while it cleared
+its violations around the new wires, which was not traced net by net.
 
 Electrical margin
 ~~~~~~~~~~~~~~~~~

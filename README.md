@@ -27,12 +27,21 @@ clock check, spare report, feed points). The run wrote its rows of
 `runs/signoff.csv`, and every figure below is from it unless the row says
 otherwise. The kit's extra DRC rules ran apart (see the open items).
 
+**Release 1.1** is commit 1348470, which adds that run's record and these
+notes. Since 0c47065 only a report target (`make eco-paths`), the records
+and the documents have changed, none of which `make signoff` reads. In the same clone at 1348470,
+`make release-check` applied the release bars to that run's result and
+compared its figures with the record: **SIGNOFF PASS** under `--release`, 31
+checks passed, the record's 16 figures equal. `make views`, `make
+view-check` and `make handoff-sdc-check` passed on the same database (the
+four-thread trial, bit for bit the run's result).
+
 ## Releases
 
 | version | commit | run | change |
 |---|---|---|---|
 | 1.0 | 2548f9b | clean-checkout `make signoff` at 1c90215, SIGNOFF PASS; `make release-check` at 2548f9b, PASS | first release |
-| 1.1 | the commit that records the run at 0c47065 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the rdata[13] split, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
+| 1.1 | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the rdata[13] split, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 
 ## Targets
 
