@@ -188,9 +188,15 @@ deck                     start (1.0 layout)           1.1 result
 ======================== ============================ ============================
 main tables              0                            0
 extra 1, 2, 3, 5         0                            0
-extra 0                  0 (2 h 34 min on one core)   running
-extra 4 (latch-up)       not finished                 running
+extra 0                  0 (2 h 34 min on one core)   0 (2 h 34 min on one core)
+extra 4 (latch-up)       0 (4 h 24 min on one core)   not finished at this record
 ======================== ============================ ============================
 
-No marker was found, old or new, in any deck that finished.
+On the start the whole run passed with 862 rules in 4 h 31 min::
+
+    PASS  drc          3 of 3 items passed, 16242 s
+            note: density was not checked
+
+No marker was found, old or new, in any deck that finished, so there was
+nothing for the ECO to mend. The density rules were not run.
 

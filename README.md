@@ -104,12 +104,11 @@ through `eco/grid_saturated.patch`.
 - Register spread at the slow corner is 0.477 ns against the plan's 0.5 ns,
   as in 1.0. The register branches were padded on placement estimates that
   take clock wires at Metal2's resistance (`runs/closure.rst`).
-- The kit's extra DRC rules: on the rebuilt start (the 1.0 layout), the main
-  tables and five of the six extra decks found nothing, and the latch-up
-  deck had not finished after several hours. On the 1.1 result the main
-  tables and four extra decks found nothing, and two were still running
-  when this release was recorded (`runs/grid_flag_eco.rst`). The density
-  rules were not run.
+- The kit's extra DRC rules (862 rules, `make drc-extra`): the rebuilt start
+  (the 1.0 layout) passed all of them with no marker in 4 h 31 min. On the
+  1.1 result every deck but the latch-up one found nothing, and that deck
+  (4 h 24 min on the start) had not finished when this release was
+  recorded (`runs/grid_flag_eco.rst`). The density rules were not run.
 - Sign-off's frozen check does not count filler and decap cells, and an
   `except` list that names them fails, so the 1,397 that ECO cells replaced
   are listed in `runs/grid_flag_replaced.txt` instead.
