@@ -131,7 +131,7 @@ GRID_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_flag
 GRID_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/grid_flag
 GRID = $(ORFS) FLOW_VARIANT=grid_flag ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report eco-paths
+.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report eco-paths electrical-margin
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -184,6 +184,17 @@ eco-paths:
 	  $(GRID) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/grid_flag_paths.tcl RUN_LOG_NAME_STEM=6_1_fill_eco_paths_$$corner && \
 	  test -s $(GRID_REPORTS)/6_1_fill_eco_paths_$$corner.rpt || exit 1; \
 	done
+
+# No pin within 5% of its capacitance or slew limit at slow, on the ECO's
+# routed result and its own extraction. Sign-off judges the limits; this
+# target of the release is the project's own check.
+MARGIN_DB = 6_1_fill
+MARGIN_REPORT = $(GRID_REPORTS)/$(MARGIN_DB)_margin_slow.rpt
+electrical-margin:
+	rm -f $(MARGIN_REPORT)
+	$(GRID) ECO_DB=$(MARGIN_DB) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/eco/electrical_margin.tcl RUN_LOG_NAME_STEM=$(MARGIN_DB)_margin_slow
+	cat $(MARGIN_REPORT)
+	grep -q "^ELECTRICAL MARGIN PASS" $(MARGIN_REPORT)
 
 # Spare clusters of the ECO result: places, ties and reach. The run target
 # can hide a failing script, so the target passes only on the PASS line.
@@ -360,7 +371,7 @@ signoff: finish xcheck
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) release-sums FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) grid-flag FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) replaced-cells spare-report FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) replaced-cells spare-report electrical-margin FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=grid_flag
 	SCAN_ODB=6_final.odb RESULTS_DIR=$(GRID_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
 	SCAN_ODB=6_final.odb scripts/scan_flush.sh $(GRID_RESULTS) build/scan_flush_grid

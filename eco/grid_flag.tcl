@@ -345,28 +345,44 @@ add_cell sg13g2_or2_1 eco_hrdata_7_next [dict create A $old_read B $status_read 
 
 note "flag logic: [llength $new_cells] cells"
 
-# WORST LOADED CAPTURE FLIP-FLOP
-# u_grid_ram1/rdata[13] drives 298 fF at slow, most of it in two wires to the
-# grid sum and the BIST read mux. A buffer beside it takes the loads that lie
+# WORST LOADED CAPTURE FLIP-FLOPS
+# Three read capture flip-flops beside the memories drive 290 to 298 fF at
+# slow against the limit of 300, most of it in two wires, 700 to 900 um long,
+# to their loads in the logic: u_grid_ram1/rdata[13] and rdata[46] to the
+# grid sum and the BIST read mux, u_corr_ram0/rdata[33] to the Doppler input
+# mux and the BIST read mux. A buffer beside each takes the loads that lie
 # farther than 50 um, and the flip-flop keeps its place and size.
-set split_flop [flop {u_grid_ram1/rdata\[13\]$_DFF_P_}]
-set split_net [[$split_flop findITerm Q] getNet]
-lassign [$split_flop getLocation] flop_x flop_y
-set far_loads {}
-foreach iterm [$split_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  if {abs($x - $flop_x) + abs($y - $flop_y) > 50 * $dbu} {
-    lappend far_loads $iterm
+set split_flops {}
+set split_nets {}
+foreach {flop_name stem} {
+  {u_grid_ram1/rdata\[13\]$_DFF_P_} eco_rdata_13
+  {u_corr_ram0/rdata\[33\]$_DFF_P_} eco_corr0_rdata_33
+  {u_grid_ram1/rdata\[46\]$_DFF_P_} eco_grid1_rdata_46
+} {
+  set split_flop [flop $flop_name]
+  set split_net [[$split_flop findITerm Q] getNet]
+  lassign [$split_flop getLocation] flop_x flop_y
+  set far_loads {}
+  foreach iterm [$split_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $flop_x) + abs($y - $flop_y) > 50 * $dbu} {
+      lappend far_loads $iterm
+    }
   }
+  if {![llength $far_loads]} {
+    utl::error FLW 936 "[$split_net getName] has no load beyond 50 um"
+  }
+  set split_far [new_net ${stem}_far]
+  foreach iterm $far_loads {
+    $iterm disconnect
+    $iterm connect $split_far
+  }
+  add_cell sg13g2_buf_4 ${stem}_split [dict create A $split_net X $split_far]
+  lappend split_flops ${stem}_split $split_flop
+  lappend split_nets $split_net
+  note "[$split_net getName] split: [llength $far_loads] far loads behind ${stem}_split"
 }
-set split_far [new_net eco_rdata_13_far]
-foreach iterm $far_loads {
-  $iterm disconnect
-  $iterm connect $split_far
-}
-add_cell sg13g2_buf_4 eco_rdata_13_split [dict create A $split_net X $split_far]
-note "rdata 13 split: [llength $far_loads] far loads behind eco_rdata_13_split"
 
 # ANCHORS
 # Each new cell aims at the mean place of the start cells on its nets, or of
@@ -425,8 +441,10 @@ foreach inst $new_cells {
     utl::error FLW 935 "[$inst getName] has no anchor"
   }
 }
-# The split buffer stands beside its flip-flop
-set anchor([$block findInst eco_rdata_13_split]) [$split_flop getLocation]
+# Each split buffer stands beside its flip-flop
+foreach {name split_flop} $split_flops {
+  set anchor([$block findInst $name]) [$split_flop getLocation]
+}
 
 # NEAREST COPY WITH ROOM
 # Each input of a new cell goes to the copy of its net, ahead of or behind
@@ -790,7 +808,7 @@ foreach inst $new_cells {
     }
   }
 }
-foreach net [list $old_read $split_net] {
+foreach net [list $old_read {*}$split_nets] {
   dict set nets [$net getName] $net
 }
 dict for {name net} $nets {

@@ -1,6 +1,6 @@
 # Timing of the ECO's own paths at one corner, from the ECO's extraction:
 # into and out of the new flip-flops, through the STATUS read and through
-# the split buffer of the grid read data.
+# the split buffers of the grid and correlator read data.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set corner $::env(CORNERS)
@@ -20,8 +20,10 @@ foreach flop $flops {
     report_checks -from [get_pins $flop/CLK] -path_delay $delay -format end >> $file
   }
 }
-foreach delay {max min} {
-  report_checks -through [get_pins eco_rdata_13_split/X] -path_delay $delay -format end >> $file
+foreach split {eco_rdata_13_split eco_corr0_rdata_33_split eco_grid1_rdata_46_split} {
+  foreach delay {max min} {
+    report_checks -through [get_pins $split/X] -path_delay $delay -format end >> $file
+  }
+  report_checks -through [get_pins $split/X] -path_delay max -format full_clock_expanded -digits 3 >> $file
 }
-report_checks -through [get_pins eco_rdata_13_split/X] -path_delay max -format full_clock_expanded -digits 3 >> $file
 puts "ECO PATHS $corner written"
