@@ -111,9 +111,30 @@ farthest register until every register has a cluster within 150 um.
 Electrical margin
 -----------------
 
-``u_grid_ram1/rdata[13]`` drove 297.9 fF of 300 at slow, most of it in two
-wires to the grid sum and the BIST read mux. ``eco_rdata_13_split``, a
-``buf_4`` beside the flip-flop, now drives the two loads farther than 50 um.
+Three read capture flip-flops beside the memories drove 290 to 298 fF of
+300 at slow, most of it in two wires of 700 to 900 um to their loads in the
+logic: ``u_grid_ram1/rdata[13]`` (297.9 fF in 1.0) and ``rdata[46]`` to the
+grid sum and the BIST read mux, and ``u_corr_ram0/rdata[33]`` to the Doppler
+input mux and the BIST read mux. A ``buf_4`` beside each flip-flop now
+drives the loads farther than 50 um (``eco_rdata_13_split``,
+``eco_grid1_rdata_46_split``, ``eco_corr0_rdata_33_split``), and the
+flip-flop keeps its place and size. For ``rdata[33]`` the far loads include
+the scan input of ``rdata[29]``, 85 um away, so that chain link now passes
+the buffer.
+
+``make electrical-margin`` (``eco/electrical_margin.tcl``, part of ``make
+signoff``) lists every driver pin's capacitance and every pin's slew against
+its limit at slow, from the ECO's own extraction, and fails if any is at 95%
+or more of its limit. On the result of the previous commit's ECO, which
+split ``rdata[13]`` alone, it failed::
+
+    WITHIN 5% capacitance u_corr_ram0/rdata[33]$_DFF_P_/Q: 0.2900 of 0.3000 pF (96.7%)
+    WITHIN 5% capacitance u_grid_ram1/rdata[46]$_DFF_P_/Q: 0.2900 of 0.3000 pF (96.7%)
+    ELECTRICAL MARGIN FAIL 6_1_fill slow: capacitance 40878 pins, worst 96.7% ...
+
+That report printed three digits; the check now prints four. Sign-off's
+electrical check had read 290.5 fF on ``rdata[33]`` on the same database,
+from its own extraction.
 
 Result
 ------
