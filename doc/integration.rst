@@ -94,7 +94,7 @@ Clock insertion
 The figures are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the clock pins, printed by ``make view-check`` on
 the release 1.1 result, whose database is that of the clean-checkout
-``make signoff`` at commit 0c47065. The last column is the largest share that
+``make signoff`` at commit f84c0a9. The last column is the largest share that
 the block's own 5% derate adds to an input's setup or hold figure. Release
 1.0 differed by 2 ps at most.
 
@@ -234,7 +234,7 @@ result both modes pick these:
 clock       corner        reference pin
 =========== ============= ====================================================
 clk_core    slow, typical ``u_fft/corr_lanes[2]$_DFF_PN0_/CLK``
-clk_core    fast          ``u_bist_bus/west_bm[23]$_DFF_P_/CLK``
+clk_core    fast          ``u_bist_bus/south_bist_bm[20]$_DFF_P_/CLK``
 clk_fab     slow          ``u_fab_regs/hrdata[20]$_DFF_PN0_/CLK``
 clk_fab     typical       ``u_fab_regs/cfg_threshold_factor[5]$_DFF_P_/CLK``
 clk_fab     fast          ``u_cdc_bridge/u_busy_sync/first_stage$_DFF_P_/CLK``

@@ -16,8 +16,8 @@ checkout's flow rebuilds at seven threads. Its checksums are held in
 the write dates of its headers masked, since KLayout writes the date into
 every GDS.
 
-In the clean-checkout run at ``0c47065`` (seven threads, empty build
-folder), the rebuilt base flow's ``6_final.odb`` had the SHA-1
+In the clean-checkout runs at ``0c47065`` and at ``f84c0a9`` (seven threads,
+empty build folder), the rebuilt base flow's ``6_final.odb`` had the SHA-1
 ``50d5f1f7363044223a6bc9191f6b15cbfb97947c`` and the rebuilt start the
 SHA-1 ``e79d46b8f2c959e864e5a6f25e41c45d6c19908f``, both those of the 1.0
 release run, and the GDS sum matched as well::
@@ -139,20 +139,36 @@ from its own extraction.
 Result
 ------
 
-The clean-checkout ``make signoff`` at ``0c47065`` (seven threads, empty
-build folder) rebuilt the start, ran the ECO and its own checks, and gave
-SIGNOFF PASS with ``frozen`` and ``equiv`` judged. Its ECO result is bit for
-bit that of the trial at four threads (``6_final.odb`` SHA-1
-``7d5076c5ab6b43bc272b56ba471f24812f8d2817``, GDS sum ``2b865c1c...`` with
-the dates masked). The own checks on the result::
+The clean-checkout ``make signoff`` at ``f84c0a9`` (seven threads, empty
+build folder, 2 h 32 min) rebuilt the start (``START EQUALS RELEASE 1.0``),
+ran the ECO and its own checks, and gave SIGNOFF PASS with ``frozen`` and
+``equiv`` judged (30 checks; rebuilt, levels, faults and record not
+applicable). Its ECO result is bit for bit that of the trial at seven
+threads in another clone (``6_final.odb`` SHA-1
+``7132b1ac05e441cd7d67a59422a5ad9f3b853637``, GDS sum
+``3c0f798a549fed65877a4b8b4f111260fdb9b571`` with the dates masked). The own
+checks on the result, from the run's log::
 
     SCAN CHECK PASS 3837 scan flip-flops on 8 chains, lengths 523 523 523 522 523 523 522 178
     SCAN FLUSH PASS 8 chains shifted a 72-bit marked pattern, no macro enable during shift
     XCHECK PASS
-    SPARE 70 clusters, ... 3837 registers, farthest u_sequencer/fft_lane\[1\]$_DFFE_PN0P_ at 143.7 um
+    SPARE REPORT PASS
+    ELECTRICAL MARGIN PASS 6_1_fill slow: capacitance 40880 pins, worst 93.6% at
+      u_corr_ram0/rdata[27]$_DFF_P_/Q, 0 within 5%; slew 140730 pins, worst 90.4% at
+      u_corr_ram0/u_macro/A_BIST_DIN[10], 0 within 5%
     CLOCK CHECK slow clk_core: insertion 2.067 ns mean, 1.777 to 2.254 ns, spread 0.477 ns
     CLOCK CHECK fast clk_core: insertion 0.916 ns mean, 0.809 to 0.988 ns, spread 0.179 ns
     CLOCK CHECK PASS
+
+The patch script's own lines in the same run::
+
+    ECO grid1_rdata\[13\] split: 2 far loads behind eco_rdata_13_split
+    ECO corr0_rdata\[33\] split: 3 far loads behind eco_corr0_rdata_33_split
+    ECO grid1_rdata\[46\] split: 2 far loads behind eco_grid1_rdata_46_split
+    ECO spare cells: 70 clusters, 630 cells with their tie cells
+    ECO placed 651 new cells, farthest 29.0 um from its anchor, 1405 filler and decap cells replaced
+    ECO chain lengths 523 523 523 522 523 523 522 178
+    ECO 120 nets routed again
 
 ======================================= ================ ================
 figure                                  1.0              1.1
@@ -161,41 +177,40 @@ setup, func, slow / typical / fast      +0.663 / +2.198  +0.663 / +2.198
                                         / +3.043 ns      / +3.043 ns
 hold, func, slow / typical / fast       +0.085 / +0.062  +0.085 / +0.062
                                         / +0.040 ns      / +0.041 ns
-setup, shift, slow                      +17.495 ns       +17.474 ns
-hold, shift, slow / typical / fast      +0.171 / +0.083  +0.171 / +0.083
+setup, shift, slow / typical / fast     +17.495 /        +17.474 /
+                                        +19.916 /        +19.903 /
+                                        +21.280 ns       +21.272 ns
+hold, shift, slow / typical / fast      +0.171 / +0.083  +0.171 / +0.084
                                         / +0.040 ns      / +0.041 ns
 register spread, slow / fast            0.477 / 0.178 ns 0.477 / 0.179 ns
 clock insertion, slow mean              2.067 ns         2.067 ns
-worst capacitance, slow                 297.9 fF         290.5 fF
-worst SRAM input slew, slow             0.538 ns         0.538 ns
-cells placed                            43,617           44,266
-cell area                               630,841 um2      636,279 um2
+worst capacitance, slow                 297.9 fF         280.7 fF
+worst slew (SRAM input), slow           0.538 ns         0.538 ns
+cells placed                            43,617           44,268
+cell area                               630,841 um2      636,308 um2
 power on the workload                   49.92 mW         49.93 mW
 IR drop, VDD                            0.103%           0.103%
-cells added / removed / moved           --               649 / 0 / 0
-nets routed again                       --               306
+cells added / removed / moved           --               651 / 0 / 0
+nets routed again                       --               311
 ======================================= ================ ================
 
-The shift setup lost 21 ps, and its worst path was not examined. Chains are
-522 to 523 long on ``clk_core`` and 178 on ``clk_fab``. Sign-off counts 306
-nets routed again, where the script destroyed the wires of 116. We take the
-other 190 to be neighbours that the detailed router moved while it cleared
-its violations around the new wires, which was not traced net by net.
+The 1.1 figures are sign-off's in that run (``report.json``), the register
+spread and insertion are the clock check's. The shift setup lost 21 ps, and
+its worst path was not examined. Sign-off counts 311 nets routed again, where
+the script destroyed the wires of 120. We take the other 191 to be
+neighbours that the detailed router moved while it cleared its violations
+around the new wires, which was not traced net by net. Of the 651 cells, 15
+are the flag logic, 3 the read data splits, 3 buffers on bin-power selects
+that had no copy with room, and 630 the spare clusters with their ties.
 
-Electrical margin
-~~~~~~~~~~~~~~~~~
-
-The split took ``rdata[13]`` off the list, but the bar of no pin within 5%
-of its limit at slow was not met. With a design limit of 285 fF at slow,
-and each pin then compared with its own Liberty limit, two pins remain::
-
-    0.968 u_corr_ram0/rdata[33]$_DFF_P_/Q 0.2905 pF of 0.300, sg13g2_sdfrbpq_1
-    0.953 u_grid_ram1/rdata[46]$_DFF_P_/Q 0.2860 pF of 0.300, sg13g2_sdfrbpq_1
-
-Both are SRAM read capture flip-flops with long wires to the far logic, like
-``rdata[13]``. This was found on the ECO's trial result after the release
-run had started, and the same split is the fix for the next ECO. No pin's
-slew is within 5% of its limit (worst 0.538 of 0.595 ns, 90.4%).
+The first cut of 1.1 (commit ``1348470``, from a clean run at ``0c47065``)
+split ``rdata[13]`` alone. Sign-off passed it too, with the worst
+capacitance at 290.5 fF on ``u_corr_ram0/rdata[33]``, which broke the 5%
+margin. Its rows of ``runs/signoff.csv`` differ from this run's in the cell
+area (636,279 um2), setup slack (+0.663126 against +0.663201 ns), hold slack
+(+0.041287 against +0.041225 ns), power (49.9263 against 49.926 mW) and wire
+length (3.58004 against 3.57968 m). It added 649 cells and routed 306 nets
+again.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~
@@ -209,9 +224,14 @@ deck                     start (1.0 layout)           1.1 result
 ======================== ============================ ============================
 main tables              0                            0
 extra 1, 2, 3, 5         0                            0
-extra 0                  0 (2 h 34 min on one core)   0 (2 h 34 min on one core)
-extra 4 (latch-up)       0 (4 h 24 min on one core)   not finished at this record
+extra 0                  0 (2 h 34 min on one core)   0 (2 h 32 min on one core)
+extra 4 (latch-up)       0 (4 h 24 min on one core)   running at this record
 ======================== ============================ ============================
+
+The 1.1 column is the run on the release result at ``f84c0a9`` (a copy of the
+trial's ``6_final.odb`` and GDS, whose SHA-1 and GDS sum equal the release
+run's), with seven jobs. The first cut of 1.1 gave the same
+zeros in every deck but latch-up, which did not finish.
 
 On the start the whole run passed with 862 rules in 4 h 31 min::
 
@@ -219,5 +239,6 @@ On the start the whole run passed with 862 rules in 4 h 31 min::
             note: density was not checked
 
 No marker was found, old or new, in any deck that finished, so there was
-nothing for the ECO to mend. The density rules were not run.
-
+nothing for the ECO to mend. The density rules were not run: the block
+carries no metal fill, and the chip's fill and density check cover its area
+(integration notes, Fill and design rules).

@@ -35,6 +35,9 @@ repair, whole sign-off (PASS)
 sign-off (record only failed)       grid flag ECO
 ``grid_flag_eco`` clean run at      GDS after the      +0.663    0        +0.041      0        0      636,279 um2, 56.1%
 ``0c47065``, whole sign-off (PASS)  grid flag ECO
+``grid_flag_eco`` clean run at      GDS after the      +0.663    0        +0.041      0        0      636,308 um2, 56.1%
+``f84c0a9``, three read data        grid flag ECO
+splits, whole sign-off (PASS)
 =================================== ================== ========= ======== =========== ======== ====== =========================
 
 Records: ``grid_flag_eco.rst`` (release 1.1, the grid flag ECO on the 1.0
@@ -43,8 +46,8 @@ cells replaced, and ``release_1.0.sha1``), ``closure.rst`` (ECO hold against sig
 input slew, decap cells, the clean run; picture ``routed.png``, the clean
 run's ECO result, reduced with ImageMagick), ``first_placement.rst``,
 ``placement_scan.rst``, ``rtl_bench.rst``, ``first_route.rst``,
-``second_route.rst``, ``signoff.csv`` (the recorded figures of the clean run
-at ``1c90215``), ``worst_paths.rst`` (the worst setup and hold paths of each
+``second_route.rst``, ``signoff.csv`` (the recorded figures of the clean runs
+at ``1c90215`` for 1.0 and ``f84c0a9`` for 1.1), ``worst_paths.rst`` (the worst setup and hold paths of each
 release and the worst register path of each unit), ``cts_trial.rst`` (its
 routed picture is ``routed_trial.png``, reduced with ImageMagick from the
 flow's image).

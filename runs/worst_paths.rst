@@ -262,9 +262,12 @@ Release 1.1
 -----------
 
 The same script on the 1.1 ECO result, whose database is bit for bit that of
-the clean-checkout run at ``0c47065``. The three worst setup paths and the
-worst hold path are those of 1.0 to the picosecond, and no unit's worst
-register path moved by more than 20 ps::
+the clean-checkout run at ``f84c0a9`` (it was run on the trial at seven
+threads, whose ``6_final.odb`` has the same SHA-1). The three worst setup
+paths and the worst hold path are those of 1.0 to the picosecond, and no
+unit's worst register path moved by more than 20 ps. The first cut of 1.1
+(``0c47065``), which split one read data net of the three, gave the same
+lines::
 
     SETUP 1 slack +0.663 ns, setup at clk_core
       from   cand_ready (port)
@@ -288,12 +291,20 @@ on each carry and bin-power select net costs. The ECO's own paths
 path                                        setup, slow  hold, fast
 =========================================== ============ ============
 into ``u_doppler/power_clipped``            +2.14 ns     +0.52 ns
-into ``u_grid/saturated``                   +1.98 ns     +0.34 ns
+into ``u_grid/saturated``                   +1.97 ns     +0.33 ns
 into ``u_fab_regs/grid_saturated``          +7.92 ns     +0.51 ns
 into ``u_fab_regs/hrdata[7]``               +17.29 ns    +0.44 ns
 new scan links (to the next flip-flop)      --           +0.21 ns
-through ``eco_rdata_13_split``              +4.86 ns     --
+through ``eco_rdata_13_split``              +4.86 ns     +0.63 ns
+through ``eco_corr0_rdata_33_split``        +5.40 ns     +0.27 ns
+through ``eco_grid1_rdata_46_split``        +5.54 ns     +0.54 ns
 =========================================== ============ ============
+
+These are from ``make eco-paths`` on the same database. In the first cut,
+the paths into ``u_grid/saturated`` read 0.01 ns more (+1.98 and +0.34 ns),
+and the rest of the rows that it had were the same. The hold through
+``eco_corr0_rdata_33_split`` is the scan link from ``rdata[33]`` to
+``rdata[29]``, which now passes the buffer.
 
 The grid flag's setup comes from the carry chain of the cell sums, which
 reaches the flag two gates after the carry. The crossing into

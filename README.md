@@ -16,37 +16,44 @@ clipped a bin power or a grid cell, as a functional ECO on the 1.0 layout
 signoff` rebuilds the 1.0 result, checks it against the release's checksums,
 applies the ECO (`eco/`) and signs off the result with `[frozen]`.
 
-`make signoff` from a clean clone at commit 0c47065 (seven threads, empty
-build folder, 2 h 44 min) rebuilt the 1.0 layout bit for bit (the release's
+`make signoff` from a clean clone at commit f84c0a9 (seven threads, empty
+build folder, 2 h 32 min) rebuilt the 1.0 layout bit for bit (the release's
 database SHA-1 and GDS sum), ran the ECO and gave **SIGNOFF PASS** for
 release 1.1: 30 checks passed at the slow, typical and fast corners in both
 modes, with `frozen` and `equiv` judged, DRC, LVS, gate-level simulation on
 the ECO's netlist, power and IR drop. The project's own scripts passed in
 the same run on the ECO's result (chain check, scan flush, four-state check,
-clock check, spare report, feed points). The run wrote its rows of
-`runs/signoff.csv`, and every figure below is from it unless the row says
-otherwise. The kit's extra DRC rules ran apart (see the open items).
+clock check, spare report, electrical margin, feed points). The run wrote
+its rows of `runs/signoff.csv`, and every figure below is from it unless the
+row says otherwise. The kit's extra DRC rules ran apart (see the open
+items).
 
-**Release 1.1** is commit 1348470, which adds that run's record and these
-notes. Since 0c47065 only a report target (`make eco-paths`), the records
-and the documents have changed, none of which `make signoff` reads. In the same clone at 1348470,
-`make release-check` applied the release bars to that run's result and
-compared its figures with the record: **SIGNOFF PASS** under `--release`, 31
-checks passed, the record's 16 figures equal. `make views`, `make
-view-check` and `make handoff-sdc-check` passed on the same database (the
-four-thread trial, bit for bit the run's result).
+**Release 1.1** is commit 16cdbc0, which adds that run's record. Since
+f84c0a9 only the record and `runs/grid_flag_eco.rst` have changed, neither
+of which `make signoff` reads. In the same clone at 16cdbc0, `make
+release-check` applied the release bars to that run's result and compared
+its figures with the record: **SIGNOFF PASS** under `--release`, 31 checks
+passed, the record's 16 figures equal. `make views`, `make view-check` (six
+models, 1,587 figures each) and `make handoff-sdc-check` (4,770 figures,
+worst difference 0.000 ps) passed in the same clone on the same database.
+
+An earlier cut of 1.1, commit 1348470 (clean-checkout `make signoff` at
+0c47065), split only the worst loaded net of 1.0 and left two pins within 5%
+of their capacitance limit, which release 1.1 does not allow. The release
+run at f84c0a9 splits those two as well.
 
 ## Releases
 
 | version | commit | run | change |
 |---|---|---|---|
 | 1.0 | 2548f9b | clean-checkout `make signoff` at 1c90215, SIGNOFF PASS; `make release-check` at 2548f9b, PASS | first release |
-| 1.1 | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the rdata[13] split, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
+| 1.1 (first cut, superseded) | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | as 1.1 below with the rdata[13] split alone; two pins stayed within 5% of their capacitance limit |
+| 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS (31 checks, the record's 16 figures equal, 30 min) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets (rdata[13] and [46] of u_grid_ram1, rdata[33] of u_corr_ram0), self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 
 ## Targets
 
 The measured column is release 1.1, from the clean-checkout `make signoff`
-at 0c47065 (`runs/signoff.csv`, `runs/grid_flag_eco.rst`). Release 1.0's
+at f84c0a9 (`runs/signoff.csv`, `runs/grid_flag_eco.rst`). Release 1.0's
 figure follows where the ECO changed it.
 
 | target | specification | measured |
@@ -55,16 +62,16 @@ figure follows where the ECO changed it.
 | bit-exact results | against the reference model | 14 of 14 bench items, 20 of 20 gate-level (1.0: 13 and 18) |
 | setup at slow, 1.08 V, 125 C | 9.433 ns, 0.28 ns uncertainty, 5% OCV | +0.663 ns func, +17.474 ns shift (1.0: +17.495) |
 | setup at typical and fast | | +2.198 and +3.043 ns func |
-| hold | 50 ps uncertainty | +0.041 ns fast, +0.062 typical, +0.085 slow (func); shift +0.041, +0.083, +0.171 (1.0: +0.040 fast) |
+| hold | 50 ps uncertainty | +0.041 ns fast, +0.062 typical, +0.085 slow (func); shift +0.041, +0.084, +0.171 (1.0: +0.040 fast) |
 | ECO timing against sign-off | | within 1 ps at slow and fast on the same database |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.538 of 0.595 ns; worst capacitance 290.5 of 300 fF (1.0: 297.9) |
-| electrical margin (ECO) | no pin within 5% of its capacitance or slew limit at slow | not met: two capture flip-flop outputs at 96.8% and 95.3% of 300 fF |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.538 of 0.595 ns; worst capacitance 280.7 of 300 fF (1.0: 297.9) |
+| electrical margin (ECO) | no pin within 5% of its capacitance or slew limit at slow | met: worst capacitance 93.6%, worst slew 90.4% of the limit (`make electrical-margin`, ECO extraction) |
 | SRAM clock advance (plan) | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.913 ns and 0.390 ns |
 | register arrival spread (plan) | at most 0.5 ns | 0.477 ns slow, 0.179 ns fast (1.0: 0.178) |
 | clock skew and port skew | within sign-off's bars | 0.472 ns, 0.193 ns, clock slew 89.5 ps at typical |
 | clock insertion (mean register arrival) | | 2.121 ns slow, 1.346 ns typical, 0.916 ns fast on `clk_core` |
-| cells | about 31,000 planned, 62,000 ceiling | 35,369 synthesized (1.1 RTL), 32,654 logic cells, 44,266 placed |
-| ECO (frozen) | start cells keep their places | 649 cells added (19 of the function and the splits, 630 spare), 0 removed, resized or moved, 306 nets routed again |
+| cells | about 31,000 planned, 62,000 ceiling | 35,369 synthesized (1.1 RTL), 32,654 logic cells, 44,268 placed |
+| ECO (frozen) | start cells keep their places | 651 cells added (21 of the function and the splits, 630 spare), 0 removed, resized or moved, 311 nets routed again |
 | outline | 3:1, 53% at first synthesis; die area at most 4,468,100 um2 | 3659.52 x 1220.94 um, 4,468,054 um2, 56.1% placed |
 | scan | full scan, 7 + 1 chains | 3,837 flip-flops in chains of 522 to 523 and 178, flush passes |
 | decoupling | | 29,834 decap cells, 996.6 pF (102 gave way to ECO cells) |
@@ -94,23 +101,18 @@ through `eco/grid_saturated.patch`.
 
 ## Open items
 
-- The electrical margin that release 1.1 set itself is not met. The ECO
-  split the worst net of 1.0 (`u_grid_ram1/rdata[13]`, 297.9 fF of 300 at
-  slow), and two other grid and correlation read capture flip-flops are then
-  the worst: `u_corr_ram0/rdata[33]` at 290.5 fF (96.8%) and
-  `u_grid_ram1/rdata[46]` at 286.0 fF (95.3%). Both drive long wires to the
-  far logic, like the one that was split, and the same split is the fix. It
-  was found on the ECO's result after the release run had started.
 - Register spread at the slow corner is 0.477 ns against the plan's 0.5 ns,
   as in 1.0. The register branches were padded on placement estimates that
   take clock wires at Metal2's resistance (`runs/closure.rst`).
-- The kit's extra DRC rules (862 rules, `make drc-extra`): the rebuilt start
-  (the 1.0 layout) passed all of them with no marker in 4 h 31 min. On the
-  1.1 result every deck but the latch-up one found nothing, and that deck
-  (4 h 24 min on the start) had not finished when this release was
-  recorded (`runs/grid_flag_eco.rst`). The density rules were not run.
+- The kit's extra DRC rules (862 rules, `make drc-extra`) run apart from
+  sign-off. The rebuilt start (the 1.0 layout) passed all of them with no
+  marker in 4 h 31 min. On the release 1.1 result (the
+  database of the run at f84c0a9) the main tables and every extra deck but
+  the latch-up one found nothing; the latch-up deck was still running at
+  this commit (`runs/grid_flag_eco.rst`). The density rules were not run: the block has
+  no metal fill, which the chip adds (`doc/integration.rst`).
 - Sign-off's frozen check does not count filler and decap cells, and an
-  `except` list that names them fails, so the 1,397 that ECO cells replaced
+  `except` list that names them fails, so the 1,405 that ECO cells replaced
   are listed in `runs/grid_flag_replaced.txt` instead.
 - The AHB-Lite slave and the sample front end have no fences: regions for
   both stopped the global placer (GPL-0304), so the placer's own positions
@@ -173,7 +175,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make finish`
 (into `build/flow`, or `FLOW_DIR`), `make eco`, `make clock-check`,
 `make picture`, `make worst-paths VARIANT=eco` (worst paths of a routed
 result, `runs/worst_paths.rst`), `make eco-paths` (the ECO's own paths),
-`make drc-extra VARIANT=...` (the kit's extra DRC rules, about three hours),
+`make electrical-margin` (pins within 5% of a capacitance or slew limit on the
+ECO result, part of `make signoff`),
+`make drc-extra VARIANT=...` (the kit's extra DRC rules, four to five hours),
 `make compare-rc COMPARE_SPEF=...`, `make decap-capacitance`, `make cases`
 (regenerates `tests/cases/` from the model), `make model-check`,
 `make xcheck` (on a routed netlist instead of the RTL with
