@@ -252,13 +252,15 @@ the paths from each input and to each output, and fails on any port where
 the two differ by more than 1 ps. The session with the sign-off SDC must
 also give sign-off's own figures at every output port and at the worst
 endpoint of each input port's paths, and pick the same registers. The
-table is written to ``build/handoff_sdc_check.csv``.
+table is written to ``build/handoff_sdc_check.csv``; the table of the
+release 1.1 database is kept as ``runs/handoff_sdc_check.csv``.
 
-On the 1.1 result the check passed in both modes at all three corners, as
-it had on the 1.0 release database. Under either SDC, 398 ports have a
+On the release 1.1 result (the clean-checkout run at f84c0a9) the check
+passed in both modes at all three corners, as it had on the 1.0 release
+database and on the first cut of 1.1. Under either SDC, 398 ports have a
 constrained path, and the other twelve are the clocks, ``scan_mode``,
 ``scan_en`` and the unused AHB-Lite inputs. Sign-off's own figures came from
-a whole sign-off run on the same database.
+that run's whole sign-off, in the same clone.
 
 ====== ================= ========= ============ ===============================
 mode   corner            figures   largest      sign-off SDC session against
@@ -266,7 +268,7 @@ mode   corner            figures   largest      sign-off SDC session against
 ====== ================= ========= ============ ===============================
 func   slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
 func   typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
-func   fast_1p32V_m40C   795       0.000 ps     736 figures within 0.003 ps
+func   fast_1p32V_m40C   795       0.000 ps     736 figures within 0.004 ps
 shift  slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
 shift  typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
 shift  fast_1p32V_m40C   795       0.000 ps     736 figures within 0.004 ps
