@@ -225,7 +225,7 @@ deck                     start (1.0 layout)           1.1 result
 main tables              0                            0
 extra 1, 2, 3, 5         0                            0
 extra 0                  0 (2 h 34 min on one core)   0 (2 h 32 min on one core)
-extra 4 (latch-up)       0 (4 h 24 min on one core)   running at this record
+extra 4 (latch-up)       0 (4 h 24 min on one core)   0 (4 h 11 min on one core)
 ======================== ============================ ============================
 
 The 1.1 column is the run on the release result at ``f84c0a9`` (a copy of the
@@ -233,12 +233,14 @@ trial's ``6_final.odb`` and GDS, whose SHA-1 and GDS sum equal the release
 run's), with seven jobs. The first cut of 1.1 gave the same
 zeros in every deck but latch-up, which did not finish.
 
-On the start the whole run passed with 862 rules in 4 h 31 min::
+Both runs passed with 862 rules, the start in 4 h 31 min and the 1.1
+result in 4 h 11 min::
 
-    PASS  drc          3 of 3 items passed, 16242 s
-            note: density was not checked
+    start:  PASS  drc          3 of 3 items passed, 16242 s
+                    note: density was not checked
+    1.1:    PASS  drc          3 of 3 items passed, 15068 s
+                    note: density was not checked
 
-No marker was found, old or new, in any deck that finished, so there was
-nothing for the ECO to mend. The density rules were not run: the block
+No marker was found, old or new, so there was nothing for the ECO to mend. The density rules were not run: the block
 carries no metal fill, and the chip's fill and density check cover its area
 (integration notes, Fill and design rules).

@@ -105,12 +105,11 @@ through `eco/grid_saturated.patch`.
   as in 1.0. The register branches were padded on placement estimates that
   take clock wires at Metal2's resistance (`runs/closure.rst`).
 - The kit's extra DRC rules (862 rules, `make drc-extra`) run apart from
-  sign-off. The rebuilt start (the 1.0 layout) passed all of them with no
-  marker in 4 h 31 min. On the release 1.1 result (the
-  database of the run at f84c0a9) the main tables and every extra deck but
-  the latch-up one found nothing; the latch-up deck was still running at
-  this commit (`runs/grid_flag_eco.rst`). The density rules were not run: the block has
-  no metal fill, which the chip adds (`doc/integration.rst`).
+  sign-off, since the release bars leave them out above 10,000 cells. They
+  passed with no marker on the rebuilt start (the 1.0 layout, 4 h 31 min)
+  and on the release 1.1 result (the database of the run at f84c0a9, 4 h 11
+  min), `runs/grid_flag_eco.rst`. The density rules were not run: the block
+  has no metal fill, which the chip adds (`doc/integration.rst`).
 - Sign-off's frozen check does not count filler and decap cells, and an
   `except` list that names them fails, so the 1,405 that ECO cells replaced
   are listed in `runs/grid_flag_replaced.txt` instead.
