@@ -197,7 +197,7 @@ nets routed again                       --               311
 The 1.1 figures are sign-off's in that run (``report.json``), the register
 spread and insertion are the clock check's. The shift setup lost 21 ps, and
 its worst path was not examined. Sign-off counts 311 nets routed again, where
-the script destroyed the wires of 120. We take the other 191 to be
+the script destroyed the wires of 120. The other 191 are taken to be
 neighbours that the detailed router moved while it cleared its violations
 around the new wires, which was not traced net by net. Of the 651 cells, 15
 are the flag logic, 3 the read data splits, 3 buffers on bin-power selects
