@@ -25,8 +25,8 @@ the ECO's netlist, power and IR drop. The project's own scripts passed in
 the same run on the ECO's result (chain check, scan flush, four-state check,
 clock check, spare report, electrical margin, feed points). The run wrote
 its rows of `runs/signoff.csv`, and every figure below is from it unless the
-row says otherwise. The kit's extra DRC rules ran apart (see the open
-items).
+row says otherwise. The kit's extra DRC rules ran apart and found no
+marker on the 1.0 or the 1.1 layout (see the open items).
 
 **Release 1.1** is commit 16cdbc0, which adds that run's record. Since
 f84c0a9 only the record and `runs/grid_flag_eco.rst` have changed, neither
