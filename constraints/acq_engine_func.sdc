@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 9.433 [get_ports clk_core]
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
 set_clock_uncertainty -setup 0.28 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -30,7 +30,7 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # its paths into both domains are bounded by four clk_core periods. This
   # overrides the crossing bound below for the paths into clk_fab. Sign-off
   # holds scan_en by case analysis and never reads this.
-  set_max_delay 37.733 -from [get_ports scan_en]
+  set_max_delay 33.332 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -61,13 +61,13 @@ set_output_delay {*}$core_outside -max 4.7 [get_ports {bist_dout[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {bist_dout[*]}]
 
 # CLK_CORE: SCAN CHAINS 0 TO 6
-set_input_delay {*}$core_outside -max 3.773 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 3.333 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 3.773 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 3.333 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # CLK_CORE: SCAN ENABLE
-set_input_delay {*}$core_outside -max 3.773 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 3.333 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # CLK_CORE: RESET
@@ -75,7 +75,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 # second stage gives the release its own clock edge. Bound the wire to the
 # inside share (60%) of the period that the 40% port rule leaves, and drop the
 # removal check, which has no meaning for an unclocked input.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 5.66
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 5.0
 set_false_path -hold -from [get_ports rst_core_n]
 
 # CLK_FAB: AHB-LITE AND INTERRUPT
@@ -100,8 +100,8 @@ set_output_delay {*}$fab_outside -min 0.0 [get_ports {scan_out[7]}]
 # clk_core and clk_fab are asynchronous. Each crossing is a synchronizer or
 # data held by a request and acknowledge handshake, so bound every path to the
 # shorter period, which keeps held data settled before its qualifier is seen.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] 9.433
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] 9.433
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] 8.333
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] 8.333
 # Hold between unrelated clocks has no meaning, and the setup bounds above stay.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -28,7 +28,7 @@ rc = "min"
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 9.433                  # 106 MHz
+period_ns = 8.333                  # 120 MHz, release 2.0 (releases 1.x: 9.433 ns, 106 MHz)
 uncertainty_ns = [0.05, 0.28]
 
 [[timing.clock]]

@@ -1,78 +1,0 @@
-include = ["signoff/acq_engine.limits.toml", "signoff/supply_sources.toml"]
-design = "build/eco/source/design.json"
-patience = 4
-
-[vars]
-results = "build/flow/results/ihp-sg13g2/acq_engine/grid_flag"
-stage = "6_final"
-
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/$stage.odb"
-gds = "$results/6_final.gds"
-
-# RELEASE 1.1
-# The grid flag ECO on the released 1.0 layout. The start is that layout as
-# this checkout's flow rebuilds it.
-[frozen]
-start = "$results/6_0_start.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the chip has placed release 1.0; the ECO cells take the places of filler and decap cells only (runs/grid_flag_replaced.txt)"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-# DECKS
-# The kit's extra rules run in a run of their own (make drc-extra), which
-# takes about an hour on this die; the release leaves them out above 10,000
-# cells, and the whole run does the same.
-[decks]
-extra_rules = false
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/acq_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq_engine_shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after placement; the RTL has the scan ports with scan_out tied low"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "AHB-Lite signals that a single-transfer slave with no protection checks does not use; htrans[1] alone tells a transfer from IDLE or BUSY, and SEQ is served like NONSEQ"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fab_regs.request", "u_fab_regs.abort_request", "u_sequencer.busy", "u_sequencer.alive", "u_bist_bus.bist_active"]
-reason = "command levels into clk_core and the core's busy, reset and BIST levels into clk_fab, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fab_regs.cfg_prn", "u_fab_regs.cfg_carrier_step", "u_fab_regs.cfg_doppler_bin", "u_fab_regs.cfg_periods", "u_fab_regs.cfg_grid_shift", "u_fab_regs.cfg_threshold_factor"]
-reason = "configuration locked from START until done and copied once, in the cycle the synchronized request is accepted"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates", "u_grid.saturated"]
-reason = "core results held while busy is low, latched when the synchronized busy level falls"
