@@ -51,12 +51,8 @@ early: check
 mutant-proofs:
 	tests/mutants/prove.sh
 
-# Release 1.1 sources: the bench, coverage and mutants of the patched copy
-eco-bench: eco-source
-	signoff run signoff/acq_engine_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench -j $(NUM_CORES)
-
 # CI: every landing
-ci: model-check xcheck mutant-proofs bench eco-bench early
+ci: model-check xcheck mutant-proofs bench early
 
 # ECO ON THE ROUTED DATABASE
 # A variant of the flow that takes the routed design, repairs the limits and
@@ -119,100 +115,29 @@ worst-paths:
 	  grep -q " slack " $(PATHS_REPORTS)/$(PATHS_DB)_worst_paths_$$corner.rpt || exit 1; \
 	done
 
-# RELEASE 1.1: GRID SATURATION FLAG
-# A functional ECO on the released 1.0 layout. The RTL and test changes are a
-# patch in eco/ applied to a copy of the sources in build/eco/source, which
-# then generates its test cases from its model. The copy's synthesis is the
-# reference for equivalence. eco/grid_flag.tcl patches the
-# released ECO result, and the stages after it are those of the 1.0 ECO.
-ECO_SOURCE = build/eco/source
-GRID_SYNTH = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_synth
-GRID_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/grid_flag
-GRID_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/acq_engine/grid_flag
-GRID = $(ORFS) FLOW_VARIANT=grid_flag ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-.PHONY: eco-source grid-synth grid-flag release-sums replaced-cells spare-report eco-paths electrical-margin
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < eco/grid_saturated.patch
-	python3 $(ECO_SOURCE)/tests/cases/generate.py > build/eco/cases.log
-	python3 $(ECO_SOURCE)/model/test_model.py
-
-grid-synth: eco-source
-	$(ORFS) FLOW_VARIANT=grid_synth VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" synth
-	test -s $(GRID_SYNTH)/1_2_yosys.v
-
-# The start is the 1.0 ECO result of this checkout's own flow. Its checksums
-# are compared with those of the release run and printed, not enforced. The
-# GDS carries its write date, which the sum leaves out.
-release-sums:
-	sha1sum $(ECO_RESULTS)/6_final.odb | sed 's|  .*/|  |' > build/release_1.0.sha1
-	python3 scripts/gds_sum.py $(ECO_RESULTS)/6_final.gds >> build/release_1.0.sha1
-	if cmp -s build/release_1.0.sha1 runs/release_1.0.sha1; then echo "START EQUALS RELEASE 1.0"; else echo "START DIFFERS FROM RELEASE 1.0"; diff runs/release_1.0.sha1 build/release_1.0.sha1 || true; fi
-
-define grid_extract
-	$(GRID) ECO_DB=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
-	test -s $(GRID_RESULTS)/$(1)_slow.spef
-	test -s $(GRID_RESULTS)/$(1)_fast.spef
-	for corner in slow fast; do \
-	  $(GRID) ECO_DB=$(1) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$corner && \
-	  grep -q "^ECO TIMING $(1) $$corner:" $(GRID_REPORTS)/$(1)_timing_$$corner.rpt || exit 1; \
-	done
-endef
-
-grid-flag: grid-synth
-	mkdir -p $(GRID_RESULTS)
-	rm -f $(GRID_RESULTS)/6_*
-	cp $(ECO_RESULTS)/6_final.odb $(GRID_RESULTS)/6_0_start.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(GRID_RESULTS)/6_0_start.sdc
-	cp $(FLOW_DIR)/$(RESULTS)/chains.txt $(GRID_RESULTS)/6_0_start_chains.txt
-	cp $(GRID_SYNTH)/1_2_yosys.v $(GRID_RESULTS)/1_2_yosys.v
-	$(GRID) run RUN_SCRIPT=$(CURDIR)/eco/grid_flag.tcl RUN_LOG_NAME_STEM=6_1_patch
-	test -s $(GRID_RESULTS)/6_1_fill.odb
-	cp $(GRID_RESULTS)/6_0_start.sdc $(GRID_RESULTS)/6_1_fill.sdc
-	$(call grid_extract,6_1_fill)
-	cp $(GRID_RESULTS)/6_1_fill.sdc $(GRID_RESULTS)/6_final.sdc
-	$(GRID) do-6_report do-gds
-	cat $(GRID_REPORTS)/6_*_timing_*.rpt | grep "^ECO TIMING"
-
-# Slack on the ECO's own paths at slow and fast, from the ECO's extraction
-eco-paths:
-	for corner in slow fast; do \
-	  rm -f $(GRID_REPORTS)/6_1_fill_eco_paths_$$corner.rpt; \
-	  $(GRID) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/grid_flag_paths.tcl RUN_LOG_NAME_STEM=6_1_fill_eco_paths_$$corner && \
-	  test -s $(GRID_REPORTS)/6_1_fill_eco_paths_$$corner.rpt || exit 1; \
-	done
-
+# CHECKS OF THE ECO RESULT
 # No pin within 5% of its capacitance or slew limit at slow, on the ECO's
 # routed result and its own extraction. Sign-off judges the limits; this
-# target of the release is the project's own check.
+# margin is the project's own target.
 MARGIN_DB = 6_1_fill
-MARGIN_REPORT = $(GRID_REPORTS)/$(MARGIN_DB)_margin_slow.rpt
+MARGIN_REPORT = $(ECO_REPORTS)/$(MARGIN_DB)_margin_slow.rpt
+.PHONY: electrical-margin spare-report
 electrical-margin:
 	rm -f $(MARGIN_REPORT)
-	$(GRID) ECO_DB=$(MARGIN_DB) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/eco/electrical_margin.tcl RUN_LOG_NAME_STEM=$(MARGIN_DB)_margin_slow
+	$(ECO) ECO_DB=$(MARGIN_DB) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/electrical_margin.tcl RUN_LOG_NAME_STEM=$(MARGIN_DB)_margin_slow
 	cat $(MARGIN_REPORT)
 	grep -q "^ELECTRICAL MARGIN PASS" $(MARGIN_REPORT)
 
 # Spare clusters of the ECO result: places, ties and reach. The run target
 # can hide a failing script, so the target passes only on the PASS line.
-SPARE_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/grid_flag/6_spare_report.log
+SPARE_LOG = $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/eco/6_spare_report.log
 spare-report:
 	rm -f $(SPARE_LOG)
-	$(GRID) run RUN_SCRIPT=$(CURDIR)/eco/spare_report.tcl RUN_LOG_NAME_STEM=6_spare_report
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=6_spare_report
 	grep -q "^SPARE REPORT PASS" $(SPARE_LOG)
 
-# The filler and decap cells that the ECO cells replaced, which sign-off's
-# frozen check does not count, are listed in a committed file that must
-# equal this run's list.
-replaced-cells:
-	sort $(GRID_RESULTS)/6_1_replaced.txt | cmp - runs/grid_flag_replaced.txt
-
 # HAND-OFF VIEWS
-# From the signed-off result of release 1.1 (VIEWS_VARIANT=eco gives those of
-# 1.0), one openroad session a corner and mode, so
+# From the signed-off ECO result, one openroad session a corner and mode, so
 # that each timing model sees only its own corner's libraries. The models
 # are written from a copy of each mode's SDC without set_driving_cell, which
 # write_timing_model would count into every arc. The func session of a
@@ -223,7 +148,7 @@ VIEWS_WORK = build/views_work
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 UNDRIVEN_SDC = $(abspath $(VIEWS_WORK))/acq_engine_$${mode}_undriven.sdc
-VIEWS_VARIANT = grid_flag
+VIEWS_VARIANT = eco
 VIEWS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VIEWS_VARIANT)
 VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   run VIEWS_DIR=$(abspath $(VIEWS_DIR))
@@ -298,7 +223,7 @@ view-check:
 # SDC, and every port's slack must agree within 1 ps. The session with the
 # sign-off SDC is also compared with sign-off's own figures in SIGNOFF_DIR.
 # HANDOFF_SDC_DIR may point at other hand-off SDC files.
-SIGNOFF_DIR = build/signoff/acq_engine_eco
+SIGNOFF_DIR = build/signoff/acq_engine
 HANDOFF_SDC_DIR = $(VIEWS_DIR)
 HANDOFF_CHECK_DIR = $(abspath $(VIEWS_WORK))/handoff_sdc
 HANDOFF_CHECK_CSV = $(abspath build)/handoff_sdc_check.csv
@@ -338,6 +263,7 @@ picture:
 .PHONY: clock-check supply-sources picture
 VARIANT = base
 clock-check:
+	mkdir -p $(FLOW_DIR)
 	rm -f $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VARIANT)/6_clock_check.log
 	$(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_clock_check
 	grep -q "^CLOCK CHECK PASS" $(FLOW_DIR)/logs/ihp-sg13g2/acq_engine/$(VARIANT)/6_clock_check.log
@@ -357,29 +283,67 @@ decap-capacitance:
 compare-rc:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_rc.tcl RUN_LOG_NAME_STEM=6_compare_rc
 
-# SIGN-OFF: release 1.0's flow to GDS and its ECO, which is the start of
-# release 1.1, then the grid flag ECO, the own checks on its result and the
-# whole sign-off run of the 1.1 configuration. The run writes its rows of
-# runs/signoff.csv; a release run (SIGNOFF_ARGS=--release) applies the
-# release bars and compares its figures with that record instead.
+# SIGN-OFF
+# The flow to GDS, the ECO stage on the routed database, the own checks on
+# the ECO's result and the whole sign-off run on it, which writes its rows of
+# runs/signoff.csv. A release run (SIGNOFF_ARGS=--release) applies the release
+# bars and compares its figures with that record instead.
 SIGNOFF_ARGS = --record
+ECO_FINAL = $(ECO_RESULTS)
 .PHONY: signoff
 signoff: finish xcheck
 	PLACED_ODB=$(FLOW_DIR)/$(RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
-	RESULTS_DIR=$(FLOW_DIR)/$(RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
-	scripts/scan_flush.sh $(FLOW_DIR)/$(RESULTS) build/scan_flush
 	$(MAKE) eco FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) release-sums FLOW_DIR=$(FLOW_DIR)
-	$(MAKE) grid-flag FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) replaced-cells spare-report electrical-margin FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
-	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=grid_flag
-	SCAN_ODB=6_final.odb RESULTS_DIR=$(GRID_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
-	SCAN_ODB=6_final.odb scripts/scan_flush.sh $(GRID_RESULTS) build/scan_flush_grid
-	$(MAKE) xcheck XCHECK_NETLIST=$(GRID_RESULTS)/6_final.v
-	signoff run signoff/acq_engine_eco.toml -D results=$(GRID_RESULTS) --out build/signoff/acq_engine_eco -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	cp $(FLOW_DIR)/$(RESULTS)/chains.txt $(ECO_RESULTS)/chains.txt
+	PLACED_ODB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	SCAN_ODB=6_final.odb RESULTS_DIR=$(ECO_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_chains.tcl
+	SCAN_ODB=6_final.odb scripts/scan_flush.sh $(ECO_RESULTS) build/scan_flush
+	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) spare-report electrical-margin FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
+	$(MAKE) clock-check supply-sources FLOW_DIR=$(FLOW_DIR) VARIANT=eco
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # The release bars on the result of an earlier make signoff, against the
 # record that it wrote and that is now committed
 .PHONY: release-check
 release-check:
-	signoff run signoff/acq_engine_eco.toml -D results=$(GRID_RESULTS) --out build/signoff/release -j $(NUM_CORES) --release
+	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/release -j $(NUM_CORES) --release
+
+# RELEASE 1.1 REBUILT
+# The release commit is exported into the build folder and rebuilt by its own
+# make signoff at the release run's seven threads, with no --record, so that
+# its record check compares the figures. The start (the rebuilt 1.0 result)
+# and the 1.1 result must equal the release's checksums. The export has no
+# lock beside it, so its lock check has nothing to compare.
+RELEASE_1_1_COMMIT = 16cdbc0
+RELEASE_1_1_DIR = build/release-1.1
+RELEASE_1_1_RESULTS = $(RELEASE_1_1_DIR)/build/flow/results/ihp-sg13g2/acq_engine
+
+.PHONY: release-1.1
+release-1.1:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)
+	status=0; \
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_1_DIR) signoff NUM_CORES=7 SIGNOFF_ARGS= || status=1; \
+	{ sha1sum $(RELEASE_1_1_RESULTS)/eco/6_final.odb | sed 's|  .*/|  start/|'; \
+	  sha1sum $(RELEASE_1_1_RESULTS)/grid_flag/6_final.odb | sed 's|  .*/|  grid_flag/|'; \
+	  python3 scripts/gds_sum.py $(RELEASE_1_1_RESULTS)/grid_flag/6_final.gds | sed 's|^\([0-9a-f]*\)  |\1  grid_flag/|'; \
+	} > build/release_1.1.sha1 || status=1; \
+	if cmp -s build/release_1.1.sha1 runs/release_1.1.sha1; then echo "RELEASE 1.1 REBUILT"; \
+	else echo "RELEASE 1.1 DIFFERS"; diff runs/release_1.1.sha1 build/release_1.1.sha1; status=1; fi; \
+	exit $$status
+
+# TIMING OF A ROUTED RESULT AT THE CURRENT PERIOD
+# Failing endpoints by class (port, SRAM read, SRAM write, loop, unit), with
+# WNS and TNS of each and the twenty worst, from a routed result and its own
+# extraction, under the committed functional SDC. The run target can hide a
+# failing script, so each report is removed first and tested.
+.PHONY: period-gap
+period-gap:
+	mkdir -p $(FLOW_DIR)
+	rm -f $(PATHS_REPORTS)/$(PATHS_DB)_period_gap_*.rpt
+	for corner in slow fast; do \
+	  $(PATHS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/period_gap.tcl RUN_LOG_NAME_STEM=6_period_gap_$$corner && \
+	  grep -q "^TWENTY WORST HOLD" $(PATHS_REPORTS)/$(PATHS_DB)_period_gap_$$corner.rpt || exit 1; \
+	done

@@ -22,14 +22,15 @@
     "rtl/doppler_bins.sv",
     "rtl/grid_accumulator.sv",
     "rtl/candidate_list.sv",
+    "rtl/candidate_buffer.sv",
     "rtl/acq_engine.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 9.433,
-      "target_ns": 9.433
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "clk_fab",
@@ -66,6 +67,7 @@
       "+test=sixteen",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=saturation",
       "+test=registers",
       "+test=core_reset",
       "+test=fab_reset",

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below comes
 with the case that fails, and the plan was changed as stated. A second
-reading of the plan against the requirements gave the rows S1 to S5. The last
+reading of the plan against the requirements gave the rows S1 to S5. The plan
+for the 120 MHz grade (release 2.0) was read in the same way by one reviewer,
+given the requirements, the plan, the locked limits, the released design and
+the SRAM views, which gave the rows G1 to G4. The last
 column names the bench run (``+test=...``) or flow run that covers the row.
 A row whose run has not passed yet says so in the README's table of open
 items.
@@ -191,3 +194,47 @@ items.
        exactly 65,535 (no clip), ABORT after a clipping period, and the flag
        across resets of either clock and a BIST abort. Every case checks
        STATUS bit 7.
+   * - G1
+     - The 120 MHz plan put the port registers on an early clock branch to
+       win back output budget. Port delays count from the mean register
+       arrival, so the insertion cancels, and an early branch of 0.43 ns
+       fails ``bist_en`` on setup (+0.426 ns at 8.333 ns before it), while
+       one of 0.3 ns fails ``bist_dout[35]`` on hold at fast by about 16 ps.
+     - serious
+     - Port registers stay on the ordinary tree, within the register spread
+       of the mean, with no early branch. ``bist_en`` joins the budget.
+     - Routed timing at 8.333 ns per port (``runs/period_gap.rst`` before,
+       sign-off's port slack after); the clock check reports the port
+       registers' arrival against the mean at both corners
+   * - G2
+     - The plan lowered the tree's insertion. The chip's tree is balanced
+       against the block's 2.02 ns (slow) and 0.92 ns (fast); 0.5 ns less
+       fails the chip's inputs on setup by 0.5 ns and every receiver of our
+       outputs on hold at fast by about 0.22 ns, with identical pins.
+     - serious
+     - The release 2.0 tree keeps its mean register arrival within 0.15 ns
+       of release 1.1's at each corner (2.067 ns slow, 0.916 ns fast, as the
+       clock check read them on the release 1.1 result).
+     - Clock check on the routed result (fails beyond 0.15 ns), and the view
+       check of the hand-off models
+   * - G3
+     - A two-entry candidate buffer can offer a second candidate after an
+       abort, report COMPLETE and CANDIDATES while the last candidate still
+       waits (and is then lost to a core reset), and offer a candidate twice
+       when the port entry is loaded from a registered ``cand_ready``.
+     - serious
+     - ``cand_ready`` loads and empties the port entry directly. An abort
+       drops the second entry unoffered. The search is done only when both
+       entries are empty. ``rst_core_n`` empties both.
+     - Bench ``candidate_stream_tb``: back-pressure patterns, an abort with
+       both entries full, a core reset with a candidate waiting, a transfer
+       in the first cycle after each reset, each matched to the model
+   * - G4
+     - The plan gave the SRAM read paths about 1.1 ns at 8.333 ns. It left
+       out 0.65 ns of setup, clock derate and capture offset.
+     - minor
+     - About +0.59 ns at the 0.91 ns advance, +0.38 ns at the 0.7 ns floor.
+       The advance stays within 0.7 to 1.2 ns at slow.
+     - Routed timing of the read capture paths at slow: +0.588 ns on the
+       release 1.1 layout at 8.333 ns (``runs/period_gap.rst``), and the
+       release 2.0 result

@@ -77,9 +77,26 @@ Candidate stream
 ----------------
 
 ``cand_valid`` rises when a candidate is ready and stays high, with
-``cand_data`` unchanged, until a cycle in which ``cand_ready`` is high.
-Candidates leave in rank order. ``cand_ready`` may be low for any time; the
-search ends only when its last candidate is taken.
+``cand_data`` unchanged, until a cycle in which ``cand_ready`` is high. The
+candidate is taken at the rising ``clk_core`` edge that ends that cycle, and
+is never offered again. Candidates leave in rank order. ``cand_ready`` may be
+low for any time, and may be high while ``cand_valid`` is low.
+
+The candidates pass a two-entry output buffer beside the pins. The port entry
+drives ``cand_valid`` and ``cand_data``, and ``cand_ready`` loads and empties
+it directly. The candidate list sees only the buffer's registered state, so it
+sends at most one candidate every second cycle, and a second candidate waits
+in the buffer while the port entry is not taken. When the port entry is taken
+and a second candidate waits, that candidate is on the port from the same
+edge on, so ``cand_valid`` stays high.
+
+A search ends COMPLETE only once both entries are empty: busy falls, with
+CANDIDATES in place, no earlier than the second ``clk_core`` edge after the
+last candidate is taken. An abort during candidate sending drops the waiting
+candidate, which is never offered, and ends the search ABORTED once the
+candidate on ``cand_data`` has been taken. ``rst_core_n`` empties both
+entries, and ``cand_valid`` is low from the assertion of ``rst_core_n`` until
+the next candidate of a new search.
 
 Registers
 ---------
@@ -203,8 +220,9 @@ unlocks the configuration.
 
 ABORT sets an abort level that crosses the same way and is cleared at done.
 The core stops the running step, leaves the memories idle, and ends the
-search ABORTED. An abort during candidate sending ends the search after the
-candidate on ``cand_data`` has been taken.
+search ABORTED. An abort during candidate sending drops a candidate that
+waits in the output buffer and ends the search after the candidate on
+``cand_data`` has been taken.
 
 Resets
 ------

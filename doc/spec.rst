@@ -5,7 +5,7 @@ acq_engine specification
 one PRN at one 1 kHz coarse Doppler bin per search, over one to 16 successive
 4 ms periods of complex samples, and sends the strongest code-delay and
 Doppler cells to the tracking channels. It is one flat block on IHP SG13G2,
-clocked at 106 MHz (``clk_core``) with an AHB-Lite slave on ``clk_fab``
+clocked at 120 MHz (``clk_core``) with an AHB-Lite slave on ``clk_fab``
 (50 MHz, asynchronous). The search method is the coherent correlator of "Fast
 Acquisition Unit for GPS/GALILEO Receivers in Space Environment" (Calmettes,
 Dion, Boutillon, Liegon, ION GNSS 2008), section V, with N1 = 2048 samples per
@@ -344,18 +344,20 @@ Read path and hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slow-corner read takes 7.35 ns (1P) and 7.48 ns (2P), 7.72 ns and
-7.86 ns with the 5% derate, of the 9.433 ns period. With 0.28 ns of
+7.86 ns with the 5% derate, of the 8.333 ns period. With 0.28 ns of
 uncertainty and about 0.1 ns of flip-flop setup, the 2P read leaves about
-1.2 ns for wire and clock skew, so every DOUT bit is captured by a flip-flop
+0.1 ns for wire and clock skew, so every DOUT bit is captured by a flip-flop
 inside the memory wrapper with no logic in front of it. Placement keeps each
 capture flip-flop in the rows just outside the macro's halo, in front of its
 pin. The macro inputs need
 0.85 to 1.05 ns of hold at the slow corner (0.34 to 0.41 ns at fast). The
 clock tree puts the macros' clock pins about 0.9 ns ahead of the flip-flops
 at the slow corner (0.4 ns at fast), which covers that hold without a delay
-cell on each of about 2,000 inputs. The read paths then keep about 1.9 ns
-(the capture flip-flop's clock is late by the same 0.9 ns), and the macro
-inputs keep more than 7 ns for setup.
+cell on each of about 2,000 inputs. The capture flip-flop's clock is late by
+the same 0.9 ns, but the capture flip-flop's setup, the clock derate and the
+capture offset take about 0.65 ns of it, so the worst read path keeps about
++0.59 ns at a 0.91 ns advance and +0.38 ns at 0.7 ns. The macro inputs keep
+more than 6 ns for setup.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -365,8 +367,13 @@ beside their pins, and so is each output register that drives its port
 alone. The budgets outside the
 block are 3.8 ns for the sample stream, 4.7 ns for the candidate stream and the
 BIST bus, 9 ns for AHB-Lite and ``irq``, and 40% of the clock's period for
-every other port. Inside the block a registered input has 9.433 - 3.8 -
-0.28 = 5.35 ns on the sample stream, and a registered output the same.
+every other port. Inside the block a registered input has 8.333 - 3.8 -
+0.28 = 4.25 ns on the sample stream, and a registered output the same.
+``cand_ready`` has 8.333 - 4.7 - 0.28 = 3.35 ns, less the capture
+flip-flop's setup, so it reaches only the two entries of the candidate
+output buffer, beside its pins. Port delays count from the mean register clock
+arrival, so the tree's insertion cancels out of every budget, and the port
+registers stay on the ordinary tree within the register spread of the mean.
 
 SRAM inputs and decoupling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +384,7 @@ before hold repair, since such a net reached 0.59 ns once extracted. The
 BIST bus keeps one row register copy for each macro row.
 
 The rows hold 1 nF of decap cells, three times the workload's switched
-capacitance per cycle (50 mW at 1.2 V and 106 MHz gives 0.33 nF). They are
+capacitance per cycle (about 57 mW at 1.2 V and 120 MHz gives 0.33 nF). They are
 placed before detailed routing, and fill uses plain filler cells only.
 
 Outline
@@ -404,6 +411,11 @@ engine above the frame pair, and the Doppler unit, grid accumulator and
 candidate list under the grid pair. Data thus flows in at the south-east
 corner, through the frame memories and the butterfly, north into the
 correlation memories, east through the grid and out at the north-east corner.
+The candidate list forms one cluster under the east half of the grid pair,
+between the grid's read capture registers and the candidate pins, and the
+candidate output buffer stands in a box of 200 um beside those pins, east of
+the grid pair. Every signal pin keeps the layer, shape and position that it
+had in release 1.1, so that the block drops into the same slot.
 
 ``clk_core`` clocks about 4,500 flip-flops and 18 macro clock pins through a
 trunk along the middle band, with a fanout of at most 8 at every level. The
@@ -414,7 +426,11 @@ each macro, the ``clk_core`` registers of the west column and each unit's
 other ungated registers, in leaves of eight. On the routed design the register arrivals of each clock must lie
 within 0.5 ns of each other, and the macros' mean arrival must lead the
 registers' mean by 0.7 to 1.2 ns at the slow corner and 0.25 to 0.6 ns at the
-fast one. ``clk_fab`` clocks the west column alone. Each of the six units
+fast one. The mean register arrival stays within 0.15 ns of release 1.1's
+(2.067 ns at slow, 0.916 ns at fast), since the chip's tree is balanced
+against it. Clock nets are routed on Metal3 to Metal5 and estimated at the
+mean resistance of those layers, 0.95 ohm/um, while the tree is padded.
+``clk_fab`` clocks the west column alone. Each of the six units
 has its own clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``), enabled
 while the unit has work and forced on by ``scan_en``.
 

@@ -28,7 +28,7 @@ export CORNERS = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 9433
+export ABC_CLOCK_PERIOD_IN_PS = 8333
 # The 256 x 29 twiddle table is a constant case statement that maps to
 # gates. Every real memory is a macro.
 export SYNTH_MEMORY_MAX_BITS = 8192
@@ -73,13 +73,17 @@ export SLEW_MARGIN = 25
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(HOOKS_DIR)/pins.tcl
+export PIN_LIST = $(HOOKS_DIR)/pins_1.1.csv
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 # The placer's routability estimate counts the space over the macros, where
 # Metal2 to Metal4 are blocked, as overflow and inflates cells without effect.
 # Congestion is judged by a global route of the placed design instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
+# The candidate output buffer goes to the box beside its pins after global
+# placement (cand_buffer.tcl), then the spare clusters are placed.
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/post_global_place.tcl
+export CAND_BUFFER_BOX_UM = 200
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 
 # CLOCK TREE

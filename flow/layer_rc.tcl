@@ -10,7 +10,13 @@ set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 2.17570E-04
 set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.98080E-04
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.02034E-04
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.05956E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.72326E-04
+
+# CLOCK WIRES
+# Clock nets are routed on Metal3 to Metal5 (route_layers.tcl), so they are
+# estimated at the mean of those three layers above, not at the platform's
+# value, which is that of Metal2. The tree's padding and the SRAM advance are
+# judged on this estimate.
+set_wire_rc -clock -resistance 9.5292E-04 -capacitance 1.72561E-04
 
 # CUT RESISTANCE
 # Per cut, as the sign-off extraction takes them, in kilohms

@@ -1,54 +1,32 @@
-# PINS BY EDGE
-# West: the AHB-Lite slave, interrupt, BIST bus, scan and clk_fab with its
-# reset. South-east, east of the south macro row: the sample stream with
-# clk_core and its reset. North-east, east of the grid pair: the candidate
-# stream. Regions follow the placed macros, ports are found by name.
+# PINS FROM RELEASE 1.1
+# The block drops into the slot of release 1.1, so every signal pin is placed
+# with the shape, layer and position that it had there. The pin placer that
+# follows finds nothing left to place.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
-proc macro_east_edge {block wrapper} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "$wrapper/*" [$inst getName]]} {
-      return [[$inst getBBox] xMax]
-    }
+set file [open $::env(PIN_LIST)]
+set listed {}
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name layer x_min y_min x_max y_max
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 903 "listed pin $name is not a port"
   }
-  utl::error FLW 902 "no macro inside $wrapper"
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  lappend listed $name
 }
+close $file
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set ports [get_ports $pattern]
-    if {![llength $ports]} {
-      utl::error FLW 903 "no port matches $pattern"
-    }
-    foreach port $ports {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
-set die_east [expr {double([$die xMax]) / $dbu}]
-set south_start [expr {double([macro_east_edge $block u_frame_ram1]) / $dbu + $::env(MACRO_HALO_UM)}]
-set north_start [expr {double([macro_east_edge $block u_grid_ram1]) / $dbu + $::env(MACRO_HALO_UM)}]
-
-set west [port_names {ahb_* irq clk_fab rst_fab_n bist_* scan_*}]
-set south [port_names {smp_* clk_core rst_core_n}]
-set north [port_names {cand_*}]
-
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $south_start $die_east]
-set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $north_start $die_east]
-
-set signals 0
+set unplaced 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr signals
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    puts "PINS [$bterm getName] is not in $::env(PIN_LIST)"
+    incr unplaced
   }
 }
-set unplaced [expr {$signals - [llength $west] - [llength $south] - [llength $north]}]
 if {$unplaced != 0} {
-  utl::error FLW 904 "$unplaced signal ports belong to no edge"
+  utl::error FLW 904 "$unplaced signal ports are not in the pin list"
 }
+puts "PINS [llength $listed] signal pins placed from $::env(PIN_LIST)"

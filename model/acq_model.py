@@ -414,17 +414,18 @@ def bin_powers(bins_re, bins_im):
 
 
 def grid_scale(power, top, grid_shift):
+    """Bring the powers to the grid's scale, before the clip at CELL_MAX."""
     k = 2 * top - grid_shift
     if k >= 0:
-        return np.minimum(power << min(k, 17), CELL_MAX)
+        return power << min(k, 17)
     n = -k
     if n > 40:
         return np.zeros_like(power)
-    return np.minimum((power + (1 << (n - 1))) >> n, CELL_MAX)
+    return (power + (1 << (n - 1))) >> n
 
 
 def doppler_pass(lanes, grid_shift):
-    """Return the scaled powers of the period as an array [delay, bin]."""
+    """Return the scaled powers of the period as an array [delay, bin], before the clip."""
     yr, yi, top = align_frames(lanes)
     power = bin_powers(*doppler_dft(yr, yi))
     return grid_scale(power, top, grid_shift).T.copy()
@@ -432,10 +433,25 @@ def doppler_pass(lanes, grid_shift):
 
 # NONCOHERENT GRID
 
+@dataclass
+class PeriodClips:
+    powers: list        # scaled bin powers above CELL_MAX, for each bin
+    sums: list          # cell sums above CELL_MAX, for each bin
+    largest_power: int  # largest scaled bin power, before the clip
+    largest_sum: int    # largest cell sum, before the clip
+
+    @property
+    def clipped(self):
+        return sum(self.powers) + sum(self.sums) > 0
+
+
 def accumulate_grid(grid, scaled, first):
-    if first:
-        return scaled.copy()
-    return np.minimum(grid + scaled, CELL_MAX)
+    """Return the new cells and the clips of the period. Both clip points count."""
+    powers = np.minimum(scaled, CELL_MAX)
+    sums = powers if first else grid + powers
+    clips = PeriodClips((scaled > CELL_MAX).sum(axis=0).tolist(), (sums > CELL_MAX).sum(axis=0).tolist(),
+                        int(scaled.max()), int(sums.max()))
+    return np.minimum(sums, CELL_MAX), clips
 
 
 def grid_words(grid):
@@ -512,6 +528,12 @@ class SearchResult:
     list_words: list
     corr_clipped: int = 0       # delays clipped over the whole search
     period_grids: list = field(default_factory=list)
+    period_clips: list = field(default_factory=list)
+
+    @property
+    def grid_saturated(self):
+        """STATUS.GRID_SATURATED after the search: a clip in any period."""
+        return int(any(clips.clipped for clips in self.period_clips))
 
     @property
     def corr_words(self):
@@ -536,6 +558,7 @@ def run_search(config, beats, list_len=LIST_LEN, code=None):
     lanes = []
     period_exponents = []
     period_grids = []
+    period_clips = []
     clipped = 0
     for p in range(config.periods):
         lanes = []
@@ -547,8 +570,9 @@ def run_search(config, beats, list_len=LIST_LEN, code=None):
             clipped += int(lane.clipped.sum())
             lanes.append(lane)
         period_exponents.append([lane.exponent for lane in lanes])
-        grid = accumulate_grid(grid, doppler_pass(lanes, grid_shift), p == 0)
+        grid, clips = accumulate_grid(grid, doppler_pass(lanes, grid_shift), p == 0)
         period_grids.append(grid)
+        period_clips.append(clips)
 
     entries = rank_cells(grid, list_len)
     total = noise_sum(grid)
@@ -556,4 +580,4 @@ def run_search(config, beats, list_len=LIST_LEN, code=None):
     words = [candidate_word(config.prn, config.doppler_bin, e.fine_bin, e.delay, e.power, r)
              for r, e in enumerate(entries)]
     return SearchResult(code, lanes, period_exponents, grid, entries, total, limit,
-                        count_candidates(entries, limit), words, clipped, period_grids)
+                        count_candidates(entries, limit), words, clipped, period_grids, period_clips)

@@ -214,6 +214,27 @@ def check_strong_peak():
     assert error <= PEAK_POWER_FRACTION, f"peak {top.power}, expected {expected:.0f}"
 
 
+def check_grid_saturation():
+    # k = -1 rounds 131,070 down to 65,535 and 131,071 up to 65,536
+    power = np.array([[131069, 131070, 131071, 0]]).T
+    scaled = model.grid_scale(power, 20, 41)
+    assert scaled[:, 0].tolist() == [65535, 65535, 65536, 0], "power scale at k = -1"
+    assert model.grid_scale(np.array([1, 0]), 20, 24).tolist() == [65536, 0], "power scale at k = 16"
+    assert model.grid_scale(np.array([1, 0]), 20, 10).tolist() == [131072, 0], "power scale at k = 30"
+
+    grid, clips = model.accumulate_grid(None, scaled.T, True)
+    assert grid.tolist() == [[65535, 65535, 65535, 0]], "first period cells"
+    assert (clips.powers, clips.sums, clips.clipped) == ([0, 0, 1, 0], [0] * 4, True), "clip of a bin power"
+
+    grid, clips = model.accumulate_grid(np.array([[65535, 0, 100, 0]]), np.array([[0, 65535, 65435, 0]]), False)
+    assert grid.tolist() == [[65535, 65535, 65535, 0]] and not clips.clipped, "sum of exactly 65,535"
+    assert clips.largest_sum == model.CELL_MAX, "largest sum"
+
+    grid, clips = model.accumulate_grid(np.array([[65535, 0, 0, 0]]), np.array([[1, 0, 0, 0]]), False)
+    assert grid.tolist() == [[65535, 0, 0, 0]], "clipped sum not held at 65,535"
+    assert (clips.powers, clips.sums, clips.clipped) == ([0] * 4, [1, 0, 0, 0], True), "clip of a cell sum"
+
+
 def check_candidate_list():
     rng = np.random.default_rng(7)
     grids = [rng.integers(0, 4, (2048, 4)), np.zeros((2048, 4), dtype=np.int64)]
@@ -248,7 +269,7 @@ def check_case_files():
         result = model.run_search(config, beats)
         exponents = [result.code.exponent] + result.period_exponents[-1]
         expected = {
-            "results.hex": (8, [result.noise_sum, result.threshold, result.candidates]),
+            "results.hex": (8, [result.noise_sum, result.threshold, result.candidates, result.grid_saturated]),
             "list.hex": (12, result.list_words),
             "grid.hex": (16, [int(w) for w in result.grid_words]),
             "corr.hex": (16, [int(w) for w in result.corr_words]),
@@ -271,6 +292,7 @@ def check_case_outcomes():
         result = model.run_search(config, beats)
         top = result.entries[0]
         assert result.corr_clipped == 0, f"{name}: {result.corr_clipped} clipped delays"
+        generate.check_clips(case, result)
         if case.cn0 is None:
             assert result.candidates <= 2, f"{name}: {result.candidates} noise candidates"
             continue
@@ -278,7 +300,7 @@ def check_case_outcomes():
         assert abs((top.delay - case.delay + 1024) % 2048 - 1024) <= 1, f"{name}: peak at {top.delay}"
         assert top.fine_bin == expected_bin, f"{name}: peak in bin {top.fine_bin}"
         assert result.candidates >= 1, f"{name}: no candidate"
-        if case.periods > 1:
+        if case.periods > 1 and case.clip != "first":
             assert top.power == model.CELL_MAX, f"{name}: peak {top.power} not saturated"
             assert result.period_grids[0].max() < model.CELL_MAX, f"{name}: one period saturates"
 
@@ -293,6 +315,7 @@ CHECKS = [
     check_round_trip,
     check_code_spectrum,
     check_exponent_range,
+    check_grid_saturation,
     check_strong_peak,
     check_candidate_list,
     check_case_files,

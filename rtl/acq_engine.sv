@@ -84,6 +84,7 @@ module acq_engine
   logic [28:0] noise_sum;
   logic [19:0] threshold;
   logic [5:0]  candidates;
+  logic        grid_saturated;
 
   fab_regs u_fab_regs (
     .clk(clk_fab),
@@ -113,7 +114,8 @@ module acq_engine
     .core_result(core_result),
     .core_noise_sum(noise_sum),
     .core_threshold(threshold),
-    .core_candidates(candidates)
+    .core_candidates(candidates),
+    .core_grid_saturated(grid_saturated)
   );
 
   logic bist_active;
@@ -416,6 +418,7 @@ module acq_engine
   logic        power_valid;
   logic [10:0] power_delay;
   logic [63:0] power;
+  logic        power_clipped;
   logic        cell_valid;
   logic [10:0] cell_delay;
   logic [63:0] cell_power;
@@ -438,7 +441,8 @@ module acq_engine
     .read_delay(read_delay),
     .power_valid(power_valid),
     .power_delay(power_delay),
-    .power(power)
+    .power(power),
+    .power_clipped(power_clipped)
   );
 
   grid_accumulator u_grid (
@@ -452,6 +456,7 @@ module acq_engine
     .power_valid(power_valid),
     .power_delay(power_delay),
     .power(power),
+    .power_clipped(power_clipped),
     .done(grid_done),
     .busy(grid_busy),
     .bank0_men(grid0_men),
@@ -466,10 +471,16 @@ module acq_engine
     .bank1_rdata(grid1_rdata),
     .cell_valid(cell_valid),
     .cell_delay(cell_delay),
-    .cell_power(cell_power)
+    .cell_power(cell_power),
+    .saturated(grid_saturated)
   );
 
   // CANDIDATE LIST
+  logic        cand_push;
+  logic [47:0] cand_push_data;
+  logic        cand_space;
+  logic        cand_empty;
+
   candidate_list u_list (
     .clk(list_clk),
     .rst_n(rst_n),
@@ -484,12 +495,27 @@ module acq_engine
     .grid_done(grid_done),
     .done(list_done),
     .busy(list_busy),
-    .cand_valid(cand_valid),
-    .cand_data(cand_data),
-    .cand_ready(cand_ready),
+    .push(cand_push),
+    .push_data(cand_push_data),
+    .buffer_space(cand_space),
+    .buffer_empty(cand_empty),
     .noise_sum(noise_sum),
     .threshold(threshold),
     .candidates(candidates)
+  );
+
+  // CANDIDATE OUTPUT BUFFER
+  candidate_buffer u_cand_buffer (
+    .clk(list_clk),
+    .rst_n(rst_n),
+    .abort(unit_abort),
+    .push(cand_push),
+    .push_data(cand_push_data),
+    .space(cand_space),
+    .empty(cand_empty),
+    .cand_valid(cand_valid),
+    .cand_data(cand_data),
+    .cand_ready(cand_ready)
   );
 
   // BIST BUS

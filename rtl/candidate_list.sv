@@ -15,9 +15,10 @@ module candidate_list
   input  logic        grid_done,
   output logic        done,
   output logic        busy,
-  output logic        cand_valid,
-  output logic [47:0] cand_data,
-  input  logic        cand_ready,
+  output logic        push,
+  output logic [47:0] push_data,
+  input  logic        buffer_space,
+  input  logic        buffer_empty,
   output logic [28:0] noise_sum,
   output logic [19:0] threshold,
   output logic [5:0]  candidates
@@ -308,26 +309,11 @@ module candidate_list
   end
 
   // CANDIDATE OUTPUT
-  logic port_free;
-
-  assign port_free = ~cand_valid | cand_ready;
-  assign pop = (state == SEND) & ~head_stale & head_above & port_free & ~abort;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cand_valid <= 1'b0;
-    end else if (pop) begin
-      cand_valid <= 1'b1;
-    end else if (cand_ready) begin
-      cand_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      cand_data <= {prn, doppler_bin, head_bin, head_delay, head_power, candidates[4:0]};
-    end
-  end
+  // The list sees the output buffer's registered state only, never
+  // cand_ready.
+  assign pop = (state == SEND) & ~head_stale & head_above & buffer_space & ~abort;
+  assign push = pop;
+  assign push_data = {prn, doppler_bin, head_bin, head_delay, head_power, candidates[4:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -340,15 +326,16 @@ module candidate_list
   end
 
   // CONTROL
-  // An abort leaves a candidate on the port until it is taken, since the
-  // stream must not drop cand_valid without cand_ready.
+  // An abort leaves the candidate on the port until it is taken, since the
+  // stream must not drop cand_valid without cand_ready. The search ends only
+  // once the buffer is empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else if (start) begin
       state <= COLLECT;
     end else if (abort) begin
-      if (cand_valid & ~cand_ready) begin
+      if (~buffer_empty) begin
         state <= ABORT_WAIT;
       end else begin
         state <= IDLE;
@@ -371,12 +358,12 @@ module candidate_list
           end
         end
         SEND: begin
-          if (~head_stale & ~head_above & port_free) begin
+          if (~head_stale & ~head_above & buffer_empty) begin
             state <= FINISH;
           end
         end
         ABORT_WAIT: begin
-          if (cand_ready) begin
+          if (buffer_empty) begin
             state <= IDLE;
           end
         end

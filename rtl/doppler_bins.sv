@@ -19,7 +19,8 @@ module doppler_bins
   output logic [10:0]        read_delay,
   output logic               power_valid,
   output logic [10:0]        power_delay,
-  output logic [63:0]        power
+  output logic [63:0]        power,
+  output logic               power_clipped
 );
 
   // ROUNDING AND SQUARING
@@ -240,10 +241,19 @@ module doppler_bins
     end
   end
 
+  logic [3:0] clipped;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      clipped[m] = overflow[m] | rounded[m][16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      power[16*m +: 16] <= (overflow[m] | rounded[m][16]) ? 16'hffff : rounded[m][15:0];
+      power[16*m +: 16] <= clipped[m] ? 16'hffff : rounded[m][15:0];
     end
+    power_clipped <= |clipped;
   end
 
 endmodule

@@ -29,7 +29,8 @@ module fab_regs
   input  logic [2:0]  core_result,
   input  logic [28:0] core_noise_sum,
   input  logic [19:0] core_threshold,
-  input  logic [5:0]  core_candidates
+  input  logic [5:0]  core_candidates,
+  input  logic        core_grid_saturated
 );
 
   // WORD OFFSETS
@@ -61,6 +62,7 @@ module fab_regs
   logic [28:0] noise_sum;
   logic [19:0] threshold;
   logic [5:0]  candidates;
+  logic        grid_saturated;
 
   // DATA PHASE WRITES
   logic        write_irq_status;
@@ -215,10 +217,12 @@ module fab_regs
       noise_sum <= 29'd0;
       threshold <= 20'd0;
       candidates <= 6'd0;
+      grid_saturated <= 1'b0;
     end else if (result_complete) begin
       noise_sum <= core_noise_sum;
       threshold <= core_threshold;
       candidates <= core_candidates;
+      grid_saturated <= core_grid_saturated;
     end
   end
 
@@ -256,7 +260,7 @@ module fab_regs
   always_comb begin
     case (index)
       WORD_ID: read_data = ID_VALUE;
-      WORD_STATUS: read_data = {25'd0, last_result, 1'b0, ~core_alive, core_bist_active, busy};
+      WORD_STATUS: read_data = {24'd0, grid_saturated, last_result, 1'b0, ~core_alive, core_bist_active, busy};
       WORD_IRQ_STATUS: read_data = {30'd0, irq_status_next};
       WORD_IRQ_ENABLE: read_data = {30'd0, irq_enable_next};
       WORD_PRN: read_data = {26'd0, prn_next};

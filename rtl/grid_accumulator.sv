@@ -12,6 +12,7 @@ module grid_accumulator
   input  logic        power_valid,
   input  logic [10:0] power_delay,
   input  logic [63:0] power,
+  input  logic        power_clipped,
   output logic        done,
   output logic        busy,
   output logic        bank0_men,
@@ -26,7 +27,8 @@ module grid_accumulator
   input  logic [63:0] bank1_rdata,
   output logic        cell_valid,
   output logic [10:0] cell_delay,
-  output logic [63:0] cell_power
+  output logic [63:0] cell_power,
+  output logic        saturated
 );
 
   // Edges from a correlation read in doppler_bins to the register of its power
@@ -66,6 +68,10 @@ module grid_accumulator
   assign grid_read = lead_valid[LEAD_STAGES-1] & ~first_period & ~abort;
   assign grid_read_delay = lead_delay[LEAD_STAGES-1];
 
+  logic grid_write;
+
+  assign grid_write = power_valid & ~abort;
+
   // SATURATING SUM
   // The first period writes the powers alone, and the banks are not read.
   logic [63:0] stored_word;
@@ -81,16 +87,36 @@ module grid_accumulator
     end
   end
 
+  // CLIP FLAG
+  // Set by a clipped bin power or a clipped cell sum in any period, and cleared
+  // when the first period of a search starts.
+  logic cell_clipped;
+
+  always_comb begin
+    cell_clipped = power_clipped;
+    for (int m = 0; m < 4; m++) begin
+      cell_clipped = cell_clipped | cell_sum[m][16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (start & first_period) begin
+      saturated <= 1'b0;
+    end else if (grid_write & cell_clipped) begin
+      saturated <= 1'b1;
+    end
+  end
+
   // BANK REQUESTS
   // A bank never has a read and a write in the same cycle, because
   // GRID_LATENCY is odd and consecutive delays alternate banks.
-  logic grid_write;
   logic read0;
   logic read1;
   logic write0;
   logic write1;
 
-  assign grid_write = power_valid & ~abort;
   assign read0 = grid_read & ~grid_read_delay[0];
   assign read1 = grid_read & grid_read_delay[0];
   assign write0 = grid_write & ~power_delay[0];

@@ -21,6 +21,12 @@ sta::worst_slack_cmd max
 # the mean register arrival less the mean SRAM clock pin arrival.
 set spread_limit 0.5
 set advance_range {slow {0.7 1.2} fast {0.25 0.6}}
+
+# The chip's tree is balanced against release 1.1's insertion, the mean
+# clk_core register arrival that this check read on that release's result,
+# so the block keeps it within 0.15 ns at each corner.
+set insertion_reference {slow 2.067 fast 0.916}
+set insertion_tolerance 0.15
 set failures {}
 
 # SINKS BY CLOCK
@@ -50,6 +56,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+set port_registers {}
+set port_ends {}
+foreach end [find_timing_paths -from [get_ports {smp_* cand_* bist_*}] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_ends [get_property $end endpoint]
+}
+foreach end [find_timing_paths -to [get_ports {smp_* cand_* bist_*}] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_ends [get_property $end startpoint]
+}
+foreach pin $port_ends {
+  if {[$pin is_top_level_port]} continue
+  set inst [$pin instance]
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+  set clock_pin [sta::find_pin "[get_full_name $inst]/CLK"]
+  if {$clock_pin ne "NULL" && [lsearch -exact [dict get $registers clk_core] $clock_pin] >= 0} {
+    lappend port_registers $clock_pin
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
 puts "CLOCK CHECK [llength [dict get $registers clk_core]] clk_core registers, [llength [dict get $registers clk_fab]] clk_fab registers, [llength $srams] SRAM clock pins"
 
 # INSERTION AND SPREAD
@@ -68,6 +93,31 @@ foreach corner {slow fast} {
       lappend failures [format "%s %s spread %.3f ns over %.2f ns" $corner $clock $spread $spread_limit]
     }
     set register_mean($corner,$clock) $mean
+  }
+
+  # INSERTION AGAINST RELEASE 1.1
+  set reference [dict get $insertion_reference $corner]
+  set shift [expr {$register_mean($corner,clk_core) - $reference}]
+  puts [format "CLOCK CHECK %s clk_core insertion %.3f ns against %.3f ns of release 1.1, %+.3f ns (limit %.2f)" \
+    $corner $register_mean($corner,clk_core) $reference $shift $insertion_tolerance]
+  if {abs($shift) > $insertion_tolerance} {
+    lappend failures [format "%s clk_core insertion %.3f ns is %+.3f ns from release 1.1" $corner $register_mean($corner,clk_core) $shift]
+  }
+
+  # PORT REGISTERS
+  # Registers on clk_core port paths, against the mean register arrival
+  set port_times {}
+  foreach pin $port_registers {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend port_times [expr {$time - $register_mean($corner,clk_core)}]
+    }
+  }
+  if {[llength $port_times]} {
+    puts [format "CLOCK CHECK %s port registers: %d, %+.3f to %+.3f ns from the mean" $corner [llength $port_times] \
+      [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]
+  } else {
+    lappend failures "no clk_core port register found at $corner"
   }
 
   # SRAM ADVANCE

@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan targets:
-# outline, utilization, macro rows and orientations, keep-outs, pin sides,
+# outline, utilization, macro rows and orientations, keep-outs, the places
+# of the candidate buffer and list, pin sides and the pins of release 1.1,
 # routing and supply layers.
 # Usage: PLACED_ODB=... openroad -exit -no_splash scripts/check_floorplan.tcl
 read_db $::env(PLACED_ODB)
@@ -109,6 +110,36 @@ foreach inst [$block getInsts] {
 }
 puts "FLOORPLAN $crowded cells in macro keep-outs"
 
+# CLUSTERS
+# Every flip-flop of the candidate output buffer lies in the box east of the
+# grid pair and within 200 um of the core's top edge, beside the candidate
+# pins. Nine in ten flip-flops of the candidate list lie under the grid pair
+# or east of it, within 450 um below its halo.
+set grid_west [[[$block findInst u_grid_ram0/u_macro] getBBox] xMin]
+set grid_pair [[$block findInst u_grid_ram1/u_macro] getBBox]
+set band_top [expr {[$grid_pair yMin] - $halo}]
+set boxes [dict create \
+  u_cand_buffer [list [$grid_pair xMax] [expr {[$core yMax] - round(200 * $dbu)}] [$core xMax] [$core yMax] 1.0] \
+  u_list [list $grid_west [expr {$band_top - round(450 * $dbu)}] [$core xMax] $band_top 0.9]]
+dict for {unit bounds} $boxes {
+  lassign $bounds x_min y_min x_max y_max share
+  set flops 0
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {![string match $unit/* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    incr flops
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+      incr inside
+    }
+  }
+  puts [format "FLOORPLAN %s: %d of %d flip-flops in %.1f %.1f %.1f %.1f um" $unit $inside $flops \
+    [um $x_min] [um $y_min] [um $x_max] [um $y_max]]
+  if {!$flops || $inside < $share * $flops} {
+    lappend failures [format "%s has %d of %d flip-flops in its box, %.0f%% needed" $unit $inside $flops [expr {100 * $share}]]
+  }
+}
+
 # PIN SIDES
 set sides {
   south_east {smp_* clk_core rst_core_n}
@@ -144,6 +175,50 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "FLOORPLAN $counted signal ports on their sides"
+
+# PINS OF RELEASE 1.1
+# Every signal pin keeps the layer, shape and position of release 1.1, which
+# flow/pins_1.1.csv lists, so the block drops into that slot.
+set expected [dict create]
+set file [open flow/pins_1.1.csv]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name layer x_min y_min x_max y_max
+  dict lappend expected $name [list $layer [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]]
+}
+close $file
+set moved 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_pins
+  set name [$bterm getName]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict exists $expected $name]} {
+    lappend failures "port $name is not a pin of release 1.1"
+    continue
+  }
+  if {[lsort $shapes] ne [lsort [dict get $expected $name]]} {
+    incr moved
+    if {$moved <= 5} {
+      lappend failures "port $name is not where release 1.1 has it: $shapes"
+    }
+  }
+  dict unset expected $name
+}
+dict for {name shapes} $expected {
+  lappend failures "pin $name of release 1.1 is missing"
+}
+puts "FLOORPLAN $signal_pins signal pins, $moved differ from release 1.1"
+if {$moved > 5} {
+  lappend failures "[expr {$moved - 5}] more ports differ from release 1.1"
+}
 
 # ROUTING AND SUPPLY LAYERS
 # Signals end at Metal5. The grid's straps use Metal5 and TopMetal1, and

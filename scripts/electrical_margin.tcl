@@ -1,4 +1,4 @@
-# Electrical margin of an ECO round's routed result at the slow corner:
+# Electrical margin of a routed ECO round's result at the slow corner:
 # every driver pin's capacitance and every pin's slew against its limit,
 # from the round's own extraction, with only the slow libraries loaded.
 # Sign-off checks the limits themselves; this target asks for 5% below them.

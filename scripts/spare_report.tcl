@@ -1,5 +1,5 @@
-# Spare cell clusters of the routed ECO result: their places, contents and
-# ties, and the distance from each register to its nearest cluster.
+# Spare cell clusters of a routed result: their places, contents and ties,
+# and the distance from each register to its nearest cluster, at most 150 um.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -75,6 +75,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "SPARE %d clusters, cells %s, %d registers, farthest %s at %.1f um" [dict size $clusters] \
   [lsort -stride 2 [dict get $counts]] $registers $worst_name [expr {$worst / double($dbu)}]]
+if {$worst > 150.0 * $dbu} {
+  puts "SPARE register $worst_name is farther than 150 um from a cluster"
+  incr faults
+}
+if {![dict size $clusters]} {
+  puts "SPARE no cluster found"
+  incr faults
+}
 if {$faults} {
   puts "SPARE REPORT FAIL $faults faults"
   exit 1

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/acq_engine/base"
+results = "build/flow/results/ihp-sg13g2/acq_engine/eco"
 stage = "6_final"
 
 [files]
@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL has the scan ports with scan_out tied low"
 
+# CANDIDATE STREAM BENCH
+# The two-entry output buffer under back-pressure, ABORT, rst_core_n and rst_fab_n, against the model's lists.
+[[extra_bench]]
+top = "candidate_stream_tb"
+files = ["tb/sample_source.sv", "tests/bench/candidate_stream_tb.sv"]
+plusargs = ["+test=patterns", "+test=random +seed=1", "+test=random +seed=2", "+test=abort", "+test=core_reset", "+test=first_cycle"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -65,5 +72,5 @@ reason = "configuration locked from START until done and copied once, in the cyc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates"]
+from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates", "u_grid.saturated"]
 reason = "core results held while busy is low, latched when the synchronized busy level falls"

@@ -23,6 +23,7 @@ module acq_engine_tb;
   localparam logic [31:0] BUSY = 32'h1;
   localparam logic [31:0] BIST_ACTIVE = 32'h2;
   localparam logic [31:0] CORE_RESET = 32'h4;
+  localparam logic [31:0] GRID_SATURATED = 32'h80;
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] IRQ_LOST = 32'h2;
 
@@ -168,6 +169,7 @@ module acq_engine_tb;
   bit     checks_on;
   bit     search_open;            // a START was written and its done not yet seen
   longint watchdog_cycles;
+  bit     saturated_shown;        // GRID_SATURATED of the last COMPLETE search since rst_fab_n
   int     transfers;              // ahb_hburst and ahb_hprot follow this count, which the slave must ignore
 
   function automatic void fail(input string message);
@@ -186,7 +188,7 @@ module acq_engine_tb;
   endfunction
 
   function automatic logic [31:0] status_word(input logic [2:0] result, input logic [31:0] flags);
-    return flags | (32'(result) << 4);
+    return flags | (32'(result) << 4) | (saturated_shown ? GRID_SATURATED : 32'h0);
   endfunction
 
   task automatic wait_core(input int count);
@@ -239,7 +241,7 @@ module acq_engine_tb;
   string       case_name;
   int          case_periods;
   logic [31:0] case_config [0:5];
-  logic [31:0] case_results [0:2];
+  logic [31:0] case_results [0:3];
   logic [47:0] case_list [0:LIST_LEN-1];
   logic [63:0] case_grid [0:2047];
   logic [63:0] case_corr [0:2047];
@@ -276,7 +278,7 @@ module acq_engine_tb;
     case_name = name;
     if (file_has_lines(case_path(name, "config.hex"), 6))
       $readmemh(case_path(name, "config.hex"), case_config);
-    if (file_has_lines(case_path(name, "results.hex"), 3))
+    if (file_has_lines(case_path(name, "results.hex"), 4))
       $readmemh(case_path(name, "results.hex"), case_results);
     if (file_has_lines(case_path(name, "list.hex"), LIST_LEN))
       $readmemh(case_path(name, "list.hex"), case_list);
@@ -285,7 +287,8 @@ module acq_engine_tb;
       fail($sformatf("%s: PERIODS %0d in config.hex", name, case_periods));
     if (file_has_lines(case_path(name, "samples.hex"), case_periods * BEATS_PER_PERIOD))
       u_source.load(case_path(name, "samples.hex"), case_periods * BEATS_PER_PERIOD);
-    $display("case %s: PRN %0d, %0d periods, %0d candidates", name, case_config[0], case_periods, case_results[2]);
+    $display("case %s: PRN %0d, %0d periods, %0d candidates, GRID_SATURATED %0d", name, case_config[0], case_periods,
+             case_results[2], case_results[3]);
   endtask
 
   // THRESHOLD and CANDIDATES for another THRESHOLD_FACTOR follow from NOISE_SUM and the list, which do not
@@ -491,9 +494,12 @@ module acq_engine_tb;
     end
   endtask
 
-  // STATUS and IRQ_STATUS after a search has reported done, then the interrupt is cleared.
-  task automatic end_search(input logic [31:0] expected_status, input logic [31:0] expected_irq);
-    check_register("STATUS", REG_STATUS, expected_status);
+  // STATUS and IRQ_STATUS after a search has reported done, then the interrupt is cleared. Only a COMPLETE
+  // search moves GRID_SATURATED, to the flag of its case.
+  task automatic end_search(input logic [2:0] result, input logic [31:0] flags, input logic [31:0] expected_irq);
+    if (result == RESULT_COMPLETE)
+      saturated_shown = case_results[3][0];
+    check_register("STATUS", REG_STATUS, status_word(result, flags));
     check_register("IRQ_STATUS", REG_IRQ_STATUS, expected_irq);
     write_register(REG_IRQ_STATUS, expected_irq);
     check_register("IRQ_STATUS after clear", REG_IRQ_STATUS, 32'h0);
@@ -524,7 +530,7 @@ module acq_engine_tb;
     write_config();
     start_search();
     wait_irq(case_name, limit);
-    end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+    end_search(RESULT_COMPLETE, 0, IRQ_DONE);
     check_complete();
   endtask
 
@@ -676,6 +682,7 @@ module acq_engine_tb;
     #1.0;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
+    saturated_shown = 1'b0;
     wait_fab(4);
     checks_on = 1'b1;
     @(negedge clk_fab);
@@ -705,6 +712,7 @@ module acq_engine_tb;
     @(negedge clk_fab);
     #3.7;
     rst_fab_n = 1'b0;
+    saturated_shown = 1'b0;
   endtask
 
   // TEST: WORKLOAD
@@ -728,7 +736,7 @@ module acq_engine_tb;
       wait_irq(case_name, PERIOD_CYCLES);
       last_done = core_cycles;
       passes += case_periods;
-      end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+      end_search(RESULT_COMPLETE, 0, IRQ_DONE);
       check_complete();
     end
 
@@ -766,11 +774,79 @@ module acq_engine_tb;
       fail("the random gaps never met smp_ready or cand_valid");
   endtask
 
+  // TEST: SATURATION
+  // GRID_SATURATED is read once the first period has passed the grid, and must still show the last COMPLETE search.
+  task automatic start_to_second_period();
+    logic [31:0] status;
+    write_config();
+    start_search();
+    wait (u_source.taken >= BEATS_PER_PERIOD + 100);
+    read_register(REG_STATUS, status);
+    check_value($sformatf("%s GRID_SATURATED in the second period", case_name), status & GRID_SATURATED,
+                saturated_shown ? GRID_SATURATED : 32'h0);
+  endtask
+
+  task automatic abort_in_second_period();
+    start_to_second_period();
+    write_register(REG_ABORT, 32'h1);
+    wait_irq({case_name, " aborted in the second period"}, 5000);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
+    check_value($sformatf("%s beats taken before the ABORT", case_name), u_source.taken < 2 * BEATS_PER_PERIOD, 1'b1);
+    u_source.restart();
+  endtask
+
+  task automatic test_saturation();
+    string single_bin [0:5];
+    single_bin = '{"prn24_power0", "prn25_power2", "prn26_power3", "prn31_sum0", "prn32_sum1", "prn04_sum2"};
+    write_register(REG_IRQ_ENABLE, IRQ_DONE);
+
+    // One bin power of exactly 65,535
+    load_case("prn09_limit");
+    run_search(PERIOD_CYCLES);
+
+    // ABORT after a clipping period, flag clear
+    load_case("prn05_fading");
+    abort_in_second_period();
+
+    // Clip in the first period only
+    start_to_second_period();
+    wait_irq(case_name, case_periods * PERIOD_CYCLES);
+    end_search(RESULT_COMPLETE, 0, IRQ_DONE);
+    check_complete();
+    if (!saturated_shown)
+      fail("prn05_fading leaves GRID_SATURATED clear, so the ABORTs below cannot show it kept");
+
+    // ABORT after a clipping period, flag set
+    u_source.restart();
+    abort_in_second_period();
+
+    // ABORT after a period with no clip, flag set
+    load_case("prn22_summed");
+    abort_in_second_period();
+
+    // Clip in the last period only
+    run_search(case_periods * PERIOD_CYCLES);
+
+    // Cell sum of exactly 65,535
+    load_case("prn30_limit");
+    load_memories();
+    run_search(case_periods * PERIOD_CYCLES);
+    bist_on();
+    check_grid();
+    bist_off();
+
+    // One clipping bin at a time
+    foreach (single_bin[i]) begin
+      load_case(single_bin[i]);
+      run_search(case_periods * PERIOD_CYCLES);
+    end
+  endtask
+
   // TEST: REGISTERS
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] status;
-    logic [31:0] kept [0:2];
+    logic [31:0] kept [0:3];
     logic [11:0] unused_offsets [0:4];
     unused_offsets = '{12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
 
@@ -873,14 +949,14 @@ module acq_engine_tb;
     check_register("STATUS with PRN 32", REG_STATUS, BUSY);
     write_register(REG_ABORT, 32'h1);
     poll_status("PRN 32 aborted", BUSY, 32'h0, 20000, status);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
     write_register(REG_PRN, 32'd1);
     write_register(REG_PERIODS, 32'd1);
     start_search();
     check_register("STATUS with PRN 1", REG_STATUS, status_word(RESULT_ABORTED, BUSY));
     write_register(REG_ABORT, 32'h1);
     poll_status("PRN 1 aborted", BUSY, 32'h0, 20000, status);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
 
     // Busy engine
     write_config();
@@ -945,16 +1021,22 @@ module acq_engine_tb;
     check_register("STATUS after START in the first cycle after rst_fab_n", REG_STATUS, BUSY);
     write_register(REG_ABORT, 32'h1);
     poll_status("abort after rst_fab_n", BUSY, 32'h0, 20000, status);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
   endtask
 
   // TEST: CORE RESET
   task automatic test_core_reset();
     logic [31:0] status;
 
+    // Clipping search ahead of the lost ones
+    load_case("prn05_fading");
+    write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_LOST);
+    run_search(case_periods * PERIOD_CYCLES);
+    if (!saturated_shown)
+      fail("prn05_fading leaves GRID_SATURATED clear, so the lost searches cannot show it kept");
+
     // Reset in mid-pass
     load_case("prn07_strong");
-    write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_LOST);
     write_config();
     start_search();
     wait (u_source.taken >= 700);
@@ -1001,16 +1083,17 @@ module acq_engine_tb;
     check_value("beats taken before START", u_source.taken, 0);
     start_search();
     wait_irq(case_name, PERIOD_CYCLES);
-    end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+    end_search(RESULT_COMPLETE, 0, IRQ_DONE);
     check_complete();
   endtask
 
   // TEST: FAB RESET
   task automatic test_fab_reset();
-    bit error;
+    logic [31:0] status;
+    bit          error;
 
     // Configuration write overlapping START
-    load_case("prn28_mid");
+    load_case("prn22_summed");
     write_register(REG_IRQ_ENABLE, IRQ_DONE);
     write_config();
     start_then_write(REG_PRN, case_config[0] ^ 32'h1, error);
@@ -1037,9 +1120,18 @@ module acq_engine_tb;
     wait_fab(10);
     check_value("irq with IRQ_ENABLE cleared", irq, 1'b0);
     write_register(REG_IRQ_ENABLE, IRQ_DONE);
-    wait_irq(case_name, PERIOD_CYCLES);
-    end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+    wait_irq(case_name, case_periods * PERIOD_CYCLES);
+    end_search(RESULT_COMPLETE, 0, IRQ_DONE);
     check_complete();
+    if (!saturated_shown)
+      fail("prn22_summed leaves GRID_SATURATED clear, so no reset can be seen to clear it");
+
+    // Idle reset after a clipping search
+    assert_fab_reset();
+    wait_fab(3);
+    read_register(REG_STATUS, status, 1'b0, 3'd2, 1'b1);
+    check_value("STATUS in the first cycle after rst_fab_n", status, 32'h0);
+    check_register("STATUS after idle rst_fab_n", REG_STATUS, 32'h0);
 
     // Reset while the request crosses
     // rst_fab_n asserts half a clk_fab cycle after the START, while the
@@ -1054,13 +1146,13 @@ module acq_engine_tb;
     check_register("STATUS after rst_fab_n behind START", REG_STATUS, BUSY);
     check_config("after rst_fab_n behind START");
     wait_irq(case_name, PERIOD_CYCLES);
-    end_search(status_word(RESULT_COMPLETE, 0), IRQ_DONE);
+    end_search(RESULT_COMPLETE, 0, IRQ_DONE);
     check_complete();
   endtask
 
   // TEST: ABORT
   task automatic test_abort();
-    logic [31:0] kept [0:2];
+    logic [31:0] kept [0:3];
 
     // Abort during the code build
     load_case("prn07_strong");
@@ -1070,7 +1162,7 @@ module acq_engine_tb;
     wait_core(3000);
     write_register(REG_ABORT, 32'h1);
     wait_irq("abort in code build", 5000);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
     check_value("beats taken during code build", u_source.taken, 0);
 
     // Same PRN after it
@@ -1086,7 +1178,7 @@ module acq_engine_tb;
     wait_core(3000);
     write_register(REG_ABORT, 32'h1);
     wait_irq("abort in mid-pass", 5000);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
     check_value("beats taken short of the period", u_source.taken < BEATS_PER_PERIOD, 1'b1);
     check_results(kept[0], kept[1], kept[2]);
 
@@ -1111,7 +1203,7 @@ module acq_engine_tb;
     check_register("STATUS with a candidate waiting", REG_STATUS, status_word(RESULT_COMPLETE, BUSY));
     u_sink.always_ready();
     wait_irq("abort in candidate sending", 5000);
-    end_search(status_word(RESULT_ABORTED, 0), IRQ_DONE);
+    end_search(RESULT_ABORTED, 0, IRQ_DONE);
     check_candidates(1);
     check_results(kept[0], kept[1], kept[2]);
 
@@ -1140,7 +1232,7 @@ module acq_engine_tb;
     logic [3:0]  write_port [0:6];
     logic [3:0]  other_port [0:6];
     logic [9:0]  addresses [0:3];
-    logic [31:0] kept [0:2];
+    logic [31:0] kept [0:3];
     bit          error;
     write_port = '{4'd0, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8};
     other_port = '{4'd1, 4'd2, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8};
@@ -1245,19 +1337,19 @@ module acq_engine_tb;
     load_case("prn07_again");
     run_search(PERIOD_CYCLES);
 
-    // bist_en in mid-search
+    // bist_en in mid-search, after a clipping period
     kept = case_results;
-    load_case("prn19_weak");
+    load_case("prn05_fading");
     write_config();
     start_search();
-    wait (u_source.taken >= 600);
+    wait (u_source.taken >= BEATS_PER_PERIOD + 100);
     wait_core(2000);
     @(negedge clk_core);
     bist_en = 1'b1;
     dout_known = 1'b0;
     wait_irq("bist_en in mid-search", 5000);
     poll_status("BIST seen", BIST_ACTIVE, BIST_ACTIVE, 200, status);
-    end_search(status_word(RESULT_BIST_ABORTED, BIST_ACTIVE), IRQ_DONE);
+    end_search(RESULT_BIST_ABORTED, BIST_ACTIVE, IRQ_DONE);
     check_results(kept[0], kept[1], kept[2]);
     write_register(REG_CARRIER_STEP, ~case_config[1]);
     check_register("CARRIER_STEP written after BIST abort", REG_CARRIER_STEP, ~case_config[1]);
@@ -1285,7 +1377,7 @@ module acq_engine_tb;
     end else begin
       $display("START as bist_en rose: OKAY");
       wait_irq("START as bist_en rose", 2000);
-      end_search(status_word(RESULT_BIST_ABORTED, BIST_ACTIVE), IRQ_DONE);
+      end_search(RESULT_BIST_ABORTED, BIST_ACTIVE, IRQ_DONE);
     end
     check_value("beats taken by START in BIST", u_source.taken, 0);
     bist_off();
@@ -1341,6 +1433,7 @@ module acq_engine_tb;
     transfers = 0;
     checks_on = 1'b0;
     search_open = 1'b0;
+    saturated_shown = 1'b0;
     dout_known = 1'b0;
     dout_last = 64'h0;
     core_reset_seen = 1'b0;
@@ -1359,11 +1452,12 @@ module acq_engine_tb;
       "workload": watchdog_cycles = 5 * PERIOD_CYCLES;
       "sixteen": watchdog_cycles = 18 * PERIOD_CYCLES;
       "stalls": watchdog_cycles = 2 * PERIOD_CYCLES;
+      "saturation": watchdog_cycles = 18 * PERIOD_CYCLES;
       "registers": watchdog_cycles = PERIOD_CYCLES;
-      "core_reset": watchdog_cycles = 2 * PERIOD_CYCLES;
-      "fab_reset": watchdog_cycles = 2 * PERIOD_CYCLES;
+      "core_reset": watchdog_cycles = 4 * PERIOD_CYCLES;
+      "fab_reset": watchdog_cycles = 4 * PERIOD_CYCLES;
       "abort": watchdog_cycles = 5 * PERIOD_CYCLES;
-      "bist": watchdog_cycles = 4 * PERIOD_CYCLES;
+      "bist": watchdog_cycles = 5 * PERIOD_CYCLES;
       default: watchdog_cycles = PERIOD_CYCLES;
     endcase
 
@@ -1373,6 +1467,7 @@ module acq_engine_tb;
       "workload": test_workload();
       "sixteen": test_sixteen();
       "stalls": test_stalls();
+      "saturation": test_saturation();
       "registers": test_registers();
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();

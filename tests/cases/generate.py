@@ -27,6 +27,9 @@ class Case:
     threshold_factor: int
     seed: int
     centre_offset_hz: float = 0.0     # NCO tuned off the 1 kHz grid
+    fade: float = 1.0                 # signal and noise scale after the first period
+    clip: str = None                  # what the case must do at the grid's clip points
+    clip_bin: int = None              # the only bin that clips
 
 
 # CASE TABLE
@@ -57,6 +60,27 @@ CASES = [
     # re(Y0) at the peak is above 256, so its power is above 2^16 and reaches
     # the grid unsaturated only because GRID_SHIFT 45 (k = -1) halves it.
     Case("prn13_bright", 13, 1, 300, 2, 0.0, 59.0, 45, 160, 13002),
+    # The peak bin power clips in the first period. The second period is faded
+    # by 26 dB, so every power of it rounds to zero and the clipped cell stays
+    # at 65,535 with no new clip.
+    Case("prn05_fading", 5, 2, 1234, -3, 250.0, 59.0, 44, 160, 5007, fade=0.05, clip="first", clip_bin=1),
+    # Each period puts about 40,000 in the peak cell, so only the sum of the
+    # last period clips.
+    Case("prn22_summed", 22, 2, 700, 1, -250.0, 56.0, 44, 160, 22003, clip="last", clip_bin=3),
+    # C/N0 is tuned to a ten-thousandth of a dB so that the peak power of one
+    # period is 131,069, which k = -1 rounds to exactly 65,535.
+    Case("prn09_limit", 9, 1, 64, 2, -40.0, 60.4943, 45, 160, 9210, clip="limit"),
+    # Tuned the same way, so that two periods add up to exactly 65,535 in the
+    # peak cell.
+    Case("prn30_limit", 30, 2, 1800, -1, 90.0, 59.0402, 45, 160, 31085, clip="limit"),
+    # With the two above, every bin has a case in which its power alone clips,
+    # and one in which its cell sum alone clips.
+    Case("prn24_power0", 24, 1, 900, 0, 0.0, 59.0, 44, 160, 24007, clip="first", clip_bin=0),
+    Case("prn25_power2", 25, 1, 1600, -2, 500.0, 59.0, 43, 160, 25007, clip="first", clip_bin=2),
+    Case("prn26_power3", 26, 1, 333, 3, -250.0, 59.0, 44, 160, 26007, clip="first", clip_bin=3),
+    Case("prn31_sum0", 31, 2, 100, -1, 0.0, 56.0, 44, 160, 31007, clip="last", clip_bin=0),
+    Case("prn32_sum1", 32, 2, 1111, 2, 250.0, 56.0, 44, 160, 32007, clip="last", clip_bin=1),
+    Case("prn04_sum2", 4, 2, 1950, 1, 500.0, 56.0, 43, 160, 4007, clip="last", clip_bin=2),
 ]
 
 
@@ -82,9 +106,37 @@ def make_beats(case):
         carrier = np.exp(1j * (2 * np.pi * frequency * sample / SAMPLE_RATE + phase))
         signal = amplitude * chips[(sample - case.delay) % model.FRAME_POINTS] * carrier
 
-    i = np.clip(np.round(signal.real + noise[0]), -8, 7).astype(np.int64)
-    q = np.clip(np.round(signal.imag + noise[1]), -8, 7).astype(np.int64)
+    gain = np.where(sample < 4 * model.BEATS_PER_PERIOD, 1.0, case.fade)
+    i = np.clip(np.round(gain * (signal.real + noise[0])), -8, 7).astype(np.int64)
+    q = np.clip(np.round(gain * (signal.imag + noise[1])), -8, 7).astype(np.int64)
     return model.pack_beats(i, q)
+
+
+# CLIP CHECKS
+# A case that no longer clips where its name says fails here, at generation.
+def check_clips(case, result):
+    clips = result.period_clips
+    if case.clip == "first":
+        assert sum(clips[0].powers) > 0, f"{case.name}: no bin power clips in the first period"
+        later = [p for p, c in enumerate(clips) if p > 0 and c.clipped]
+        assert not later, f"{case.name}: periods {later} clip as well"
+    elif case.clip == "last":
+        powers = [p for p, c in enumerate(clips) if sum(c.powers)]
+        assert not powers, f"{case.name}: bin powers clip in periods {powers}"
+        early = [p for p, c in enumerate(clips[:-1]) if sum(c.sums)]
+        assert not early, f"{case.name}: cell sums clip in periods {early}"
+        assert sum(clips[-1].sums) > 0, f"{case.name}: no cell sum clips in the last period"
+    elif case.clip == "limit":
+        largest = max(max(c.largest_power, c.largest_sum) for c in clips)
+        assert largest == model.CELL_MAX, f"{case.name}: largest value {largest} at a clip point"
+        assert result.grid.max() == model.CELL_MAX, f"{case.name}: largest cell {result.grid.max()}"
+    else:
+        assert case.clip is None, f"{case.name}: unknown clip '{case.clip}'"
+
+    if case.clip_bin is not None:
+        others = [m for m in range(model.BINS) if m != case.clip_bin
+                  and any(c.powers[m] or c.sums[m] for c in clips)]
+        assert not others, f"{case.name}: bins {others} clip as well"
 
 
 # CASE FILES
@@ -103,12 +155,14 @@ def write_case(case):
                           case.periods, case.grid_shift, case.threshold_factor)
     beats = make_beats(case)
     result = model.run_search(config, beats)
+    check_clips(case, result)
 
     folder = CASES_DIR / case.name
     folder.mkdir(exist_ok=True)
     write_hex(folder / "config.hex", config.words(), 8)
     write_hex(folder / "samples.hex", beats, 8)
-    write_hex(folder / "results.hex", [result.noise_sum, result.threshold, result.candidates], 8)
+    write_hex(folder / "results.hex",
+              [result.noise_sum, result.threshold, result.candidates, result.grid_saturated], 8)
     write_hex(folder / "list.hex", result.list_words, 12)
     write_hex(folder / "grid.hex", result.grid_words, 16)
     write_hex(folder / "corr.hex", result.corr_words, 16)
@@ -121,10 +175,14 @@ def write_case(case):
 def describe(case, result):
     top = result.entries[0]
     saturated = sum(1 for e in result.entries if e.power == model.CELL_MAX)
+    clips = [f"{p}:{c.powers}/{c.sums}" for p, c in enumerate(result.period_clips) if c.clipped]
+    largest = max(max(c.largest_power, c.largest_sum) for c in result.period_clips)
     return (f"{case.name}: candidates {result.candidates}, top delay {top.delay} bin {top.fine_bin} "
             f"power {top.power}, NOISE_SUM {result.noise_sum}, THRESHOLD {result.threshold}, "
             f"e_code {result.code.exponent}, e_corr {result.period_exponents[-1]}, "
-            f"saturated list entries {saturated}, clipped delays {result.corr_clipped}")
+            f"saturated list entries {saturated}, clipped delays {result.corr_clipped}, "
+            f"GRID_SATURATED {result.grid_saturated}, clips per bin as period:powers/sums {clips or 'none'}, "
+            f"largest value at a clip point {largest}")
 
 
 def main():

@@ -1,0 +1,2 @@
+source $::env(HOOKS_DIR)/cand_buffer.tcl
+source $::env(HOOKS_DIR)/spares.tcl
