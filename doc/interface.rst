@@ -149,15 +149,15 @@ bits  field          meaning
                      a grid cell (release 1.1 and later, 0 before)
 ===== ============== =============================================================
 
-=== ============== ======================================================
-code result        meaning
-=== ============== ======================================================
-0   NONE           no search has ended since ``rst_fab_n``
-1   COMPLETE       the search ran to the end and sent its candidates
-2   ABORTED        stopped by an ABORT write
-3   BIST_ABORTED   stopped or refused because ``bist_en`` was high
-4   LOST_TO_RESET  ``clk_core`` was reset while the search ran
-=== ============== ======================================================
+==== ============== ======================================================
+code result         meaning
+==== ============== ======================================================
+0    NONE           no search has ended since ``rst_fab_n``
+1    COMPLETE       the search ran to the end and sent its candidates
+2    ABORTED        stopped by an ABORT write
+3    BIST_ABORTED   stopped or refused because ``bist_en`` was high
+4    LOST_TO_RESET  ``clk_core`` was reset while the search ran
+==== ============== ======================================================
 
 NOISE_SUM, THRESHOLD, CANDIDATES and STATUS.GRID_SATURATED change only when
 a search ends COMPLETE. STATUS.GRID_SATURATED reads 0 after ``rst_fab_n``
@@ -265,15 +265,15 @@ BIST bus
 ``bist_en`` raises BIST_EN on all seven macros. ``bist_sel`` picks the macro
 port that the access goes to:
 
-=== ======================= === =======================
-sel port                    sel port
-=== ======================= === =======================
-0   u_frame_ram0 port A     5   u_corr_ram0
-1   u_frame_ram0 port B     6   u_corr_ram1
-2   u_frame_ram1 port A     7   u_grid_ram0
-3   u_frame_ram1 port B     8   u_grid_ram1
-4   u_code_ram              9-15 none
-=== ======================= === =======================
+==== ======================= ==== =======================
+sel  port                    sel  port
+==== ======================= ==== =======================
+0    u_frame_ram0 port A     5    u_corr_ram0
+1    u_frame_ram0 port B     6    u_corr_ram1
+2    u_frame_ram1 port A     7    u_grid_ram0
+3    u_frame_ram1 port B     8    u_grid_ram1
+4    u_code_ram              9-15 none
+==== ======================= ==== =======================
 
 The bus is registered at the west edge and again near each row of macros. An
 access (``bist_men`` with ``bist_wen``, ``bist_ren`` or both) sampled at
