@@ -224,6 +224,15 @@ search ABORTED. An abort during candidate sending drops a candidate that
 waits in the output buffer and ends the search after the candidate on
 ``cand_data`` has been taken.
 
+The abort level is set at the ``clk_fab`` edge that ends the ABORT's address
+phase, and the core takes it at the second ``clk_core`` edge after that edge
+(edge n). An abort that meets an FFT step (a transform or the multiply pass)
+or the Doppler and grid pass ends the search in a fixed number of cycles.
+The units are told at edge n + 1 and have stopped at edge n + 2, the core
+records ABORTED at edge n + 3, and its busy level falls at edge n + 4. The
+done then crosses as for any search, so ``irq`` rises at the fifth
+``clk_fab`` edge after edge n + 4.
+
 Resets
 ------
 

@@ -81,7 +81,8 @@ export PLACE_DENSITY = 0.60
 # Congestion is judged by a global route of the placed design instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 # The candidate output buffer goes to the box beside its pins after global
-# placement (cand_buffer.tcl), then the spare clusters are placed.
+# placement (cand_buffer.tcl). The spare clusters are placed before resizing,
+# once the port registers stand at their pins (pre_resize.tcl).
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/post_global_place.tcl
 export CAND_BUFFER_BOX_UM = 200
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl

@@ -1,2 +1,2 @@
 source $::env(HOOKS_DIR)/cand_buffer.tcl
-source $::env(HOOKS_DIR)/spares.tcl
+source $::env(HOOKS_DIR)/supplies.tcl

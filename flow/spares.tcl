@@ -2,14 +2,16 @@
 # Clusters for metal-only changes, tied low by their own tie cell. A cluster
 # is placed at the register nearest each point of a 200 um grid over the
 # core, and more are added at the farthest register until every register has
-# one within 150 um. Detailed placement legalizes them beside that register.
+# one within 140 um, which leaves 10 um of the 150 um target to legalization.
+# This runs after the port registers have moved to their pins, and detailed
+# placement legalizes the clusters beside their registers.
 # They hold no state, since a metal-only change cannot add a clocked cell.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spare_masters {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_1}
 set spare_pitch [expr {200 * $dbu}]
-set spare_reach [expr {150 * $dbu}]
+set spare_reach [expr {140 * $dbu}]
 
 set registers {}
 foreach inst [$block getInsts] {
@@ -74,7 +76,7 @@ set ::spare_cells {}
 set cluster 0
 foreach site [lsort -unique $sites] {
   lassign $site x y
-  set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+  set tie_net [odb::dbNet_create $block spare_${cluster}_low]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${cluster}_tie]
   [$tie findITerm L_LO] connect $tie_net
   $tie setLocation $x $y

@@ -46,6 +46,14 @@ top = "candidate_stream_tb"
 files = ["tb/sample_source.sv", "tests/bench/candidate_stream_tb.sv"]
 plusargs = ["+test=patterns", "+test=random +seed=1", "+test=random +seed=2", "+test=abort", "+test=core_reset", "+test=first_cycle"]
 
+# ABORT TIMING BENCH
+# The end of an aborted search in an FFT step and in the Doppler pass, timed at
+# irq with clk_fab at 2.88 clk_core periods, so that one core cycle shows.
+[[extra_bench]]
+top = "survivor_tb"
+files = ["tests/bench/survivor_tb.sv"]
+plusargs = ["+test=abort_end"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
