@@ -204,8 +204,10 @@ items.
      - Port registers stay on the ordinary tree, within the register spread
        of the mean, with no early branch. ``bist_en`` joins the budget.
      - Routed timing at 8.333 ns per port (``runs/period_gap.rst`` before,
-       sign-off's port slack after); the clock check reports the port
-       registers' arrival against the mean at both corners
+       sign-off's slack and the port-by-port table of
+       ``make handoff-sdc-check`` after: ``bist_en`` +0.650 ns at slow); the
+       clock check reports the port registers' arrival against the mean
+       (-0.183 to +0.080 ns at slow)
    * - G2
      - The plan lowered the tree's insertion. The chip's tree is balanced
        against the block's 2.02 ns (slow) and 0.92 ns (fast); 0.5 ns less
@@ -215,8 +217,9 @@ items.
      - The release 2.0 tree keeps its mean register arrival within 0.15 ns
        of release 1.1's at each corner (2.067 ns slow, 0.916 ns fast, as the
        clock check read them on the release 1.1 result).
-     - Clock check on the routed result (fails beyond 0.15 ns), and the view
-       check of the hand-off models
+     - Clock check on the routed result, which fails beyond 0.15 ns: 2.154 ns
+       at slow (+0.087 ns) and 0.959 ns at fast (+0.043 ns); the view check
+       of the hand-off models
    * - G3
      - A two-entry candidate buffer can offer a second candidate after an
        abort, report COMPLETE and CANDIDATES while the last candidate still
@@ -226,9 +229,11 @@ items.
      - ``cand_ready`` loads and empties the port entry directly. An abort
        drops the second entry unoffered. The search is done only when both
        entries are empty. ``rst_core_n`` empties both.
-     - Bench ``candidate_stream_tb``: back-pressure patterns, an abort with
-       both entries full, a core reset with a candidate waiting, a transfer
-       in the first cycle after each reset, each matched to the model
+     - Bench ``candidate_stream_tb`` (``tests/bench/``): back-pressure
+       patterns, an abort with both entries full, a core reset with a
+       candidate waiting, a transfer in the first cycle after each reset,
+       each matched to the model. Five faults planted in the buffer each
+       failed at least one of its runs
    * - G4
      - The plan gave the SRAM read paths about 1.1 ns at 8.333 ns. It left
        out 0.65 ns of setup, clock derate and capture offset.
@@ -236,5 +241,8 @@ items.
      - About +0.59 ns at the 0.91 ns advance, +0.38 ns at the 0.7 ns floor.
        The advance stays within 0.7 to 1.2 ns at slow.
      - Routed timing of the read capture paths at slow: +0.588 ns on the
-       release 1.1 layout at 8.333 ns (``runs/period_gap.rst``), and the
-       release 2.0 result
+       release 1.1 layout at 8.333 ns (``runs/period_gap.rst``). On the
+       release 2.0 result +0.628 ns or more where the capture flip-flop
+       stands in front of its pin, and +0.306 ns on the 11 that placement
+       left behind a buffer (``runs/worst_paths.rst``), at a 1.013 ns
+       advance

@@ -56,7 +56,9 @@ have no arcs. Every port is registered by a scan flip-flop, whose data and
 scan inputs are checked in either mode, so both sets have the same arcs.
 They agree within 0.3 ps except at ``rst_core_n``, which in the shift mode
 bypasses the synchronizer and reaches every ``clk_core`` register directly.
-Its setup figure against ``clk_core`` is then much larger.
+Its setup figure against ``clk_core`` is then much larger. The table gives
+it as read from the release 1.1 models, and it was not read again from
+those of release 2.0.
 
 ================= ============ ============
 corner            func         shift
@@ -93,24 +95,25 @@ Clock insertion
 
 The figures are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the clock pins, printed by ``make view-check`` on
-the release 1.1 result, whose database is that of the clean-checkout
-``make signoff`` at commit f84c0a9. The last column is the largest share that
+the release 2.0 result, whose database is that of the clean-checkout
+``make signoff`` at commit 8b950ab. The last column is the largest share that
 the block's own 5% derate adds to an input's setup or hold figure. Release
-1.0 differed by 2 ps at most.
+1.1's maximum on ``clk_core`` was 2.023, 1.309 and 0.919 ns, so the chip's
+tree balanced against release 1.1 stays within 22 ps of this block.
 
 =========== ================= ================ ================ ================
 clock       corner            insertion min    insertion max    derate share
 =========== ================= ================ ================ ================
-clk_core    slow_1p08V_125C   0.777 ns         2.023 ns         240 ps
-clk_core    typ_1p20V_25C     0.526 ns         1.309 ns         150 ps
-clk_core    fast_1p32V_m40C   0.385 ns         0.919 ns         99 ps
-clk_fab     slow_1p08V_125C   0.742 ns         0.773 ns         296 ps
-clk_fab     typ_1p20V_25C     0.503 ns         0.530 ns         177 ps
-clk_fab     fast_1p32V_m40C   0.363 ns         0.389 ns         110 ps
+clk_core    slow_1p08V_125C   0.782 ns         2.045 ns         196 ps
+clk_core    typ_1p20V_25C     0.528 ns         1.336 ns         121 ps
+clk_core    fast_1p32V_m40C   0.384 ns         0.938 ns         79 ps
+clk_fab     slow_1p08V_125C   0.778 ns         0.800 ns         387 ps
+clk_fab     typ_1p20V_25C     0.535 ns         0.551 ns         227 ps
+clk_fab     fast_1p32V_m40C   0.390 ns         0.403 ns         142 ps
 =========== ================= ================ ================ ================
 
 The shift models give the same insertion. Their largest derate share on
-``clk_core`` is that of ``rst_core_n``, 324, 198 and 127 ps at slow, typical
+``clk_core`` is that of ``rst_core_n``, 286, 177 and 115 ps at slow, typical
 and fast.
 
 The minimum on ``clk_core`` is that of the SRAM clock pins, which the tree
@@ -145,10 +148,11 @@ Fill and design rules
 The block has no metal fill, only filler and decap cells in its rows. The
 chip's fill must cover the block's area on every layer, and the chip's
 density rules must be run over it. The kit's extra DRC rules take hours on
-this die and were run apart from sign-off. They found nothing on the 1.0
+this die and are run apart from sign-off. They found nothing on the 1.0
 layout and nothing on the release 1.1 layout, in all 862 rules
-(``runs/grid_flag_eco.rst``). The chip's run of those rules must cover the
-block's area on the merged layout.
+(``runs/grid_flag_eco.rst``). They have not been run on the release 2.0
+layout. The chip's run of those rules must cover the block's area on the
+merged layout.
 
 Antennas
 --------
@@ -176,8 +180,10 @@ layout with the kit's antenna deck.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at up to 106 MHz and ``clk_fab`` at up to 50 MHz, with no
-phase relation between them.
+``clk_core`` runs at up to 120 MHz and ``clk_fab`` at up to 50 MHz, with no
+phase relation between them. Release 2.0 keeps the outline, the pins and
+their shapes of release 1.1, so it drops into the same slot, and its clock
+insertion stays within 0.15 ns of release 1.1's at each corner.
 
 ``rst_core_n`` may be asserted at any time, asynchronously, and is released
 through a two-flop synchronizer in ``clk_core``. The engine leaves reset at
@@ -336,13 +342,16 @@ corner.
 Spare cells
 -----------
 
-Release 1.1 adds 70 clusters of spare cells for later metal-only changes.
-Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+The block holds 70 clusters of spare cells for later metal-only changes,
+placed by the flow once the port registers stand at their pins. Each
+cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_buf_1``, with every
 input tied low by the cluster's own ``sg13g2_tielo``. The clusters stand next
 to registers on a 200 um grid, with more added until every register has one
-within 150 um (the farthest is 143.7 um away). Their names begin with
-``spare_``, they are marked do-not-touch, and their outputs are open.
+within 140 um at placement and 150 um once routed (the farthest,
+``u_fab_regs/noise_sum[27]``, is 139.7 um away). Their names begin with
+``spare_``, the tie nets' names end in ``_low``, the cells are marked
+do-not-touch, and their outputs are open.
 
 There are no spare flip-flops. Tied off, they would fail the clock and chain
 checks, and clocked, they would load the tree. A metal-only change can

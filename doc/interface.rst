@@ -1,7 +1,7 @@
 acq_engine interface
 ====================
 
-The block has two clock domains. ``clk_core`` (106 MHz) runs the engine, the
+The block has two clock domains. ``clk_core`` (120 MHz) runs the engine, the
 two streams and the BIST bus. ``clk_fab`` (50 MHz, asynchronous) runs the
 AHB-Lite slave, its registers and ``irq``. Every input is sampled and every
 output driven by a flip-flop at the block's edge.
@@ -12,7 +12,7 @@ Ports
 ================== ===== ====== ========= ================================================
 port               dir   width  clock     function
 ================== ===== ====== ========= ================================================
-clk_core           in    1                engine clock, 106 MHz
+clk_core           in    1                engine clock, 120 MHz
 rst_core_n         in    1                engine reset, active low, asserted asynchronously
 smp_valid          in    1      clk_core  sample beat valid
 smp_ready          out   1      clk_core  sample beat taken

@@ -112,8 +112,8 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
 # Decap cells are placed before detailed routing, after the last placement
 # repair. Placed with the fillers after routing, they broke the kit's Metal1
 # spacing rule (M1.b) beside some cells, so fill uses plain fillers only.
-# 1 nF is three times the workload's switched capacitance per cycle (50 mW
-# at 1.2 V and 106 MHz) and takes about a fifth of the free row area, which
+# 1 nF is three times the workload's switched capacitance per cycle (about 57 mW
+# at 1.2 V and 120 MHz) and takes about a fifth of the free row area, which
 # leaves room for the ECO's buffers. Cell values are from
 # scripts/decap_capacitance.sh.
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/decap.tcl

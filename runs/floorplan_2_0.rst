@@ -86,5 +86,44 @@ advance of about 0.9 ns there. Both placements are within 5% of the period
 (-0.42 ns). The two hold misses of trial C at global routing are left to
 the ECO stage on the routed database, as in release 1.1.
 
-Trial C went on to detailed routing as the clean-checkout run. Trial A was
-routed as well, to read the routed clock tree early.
+Trial A was routed to read the routed clock tree early. Its clock check
+passed (insertion 2.175 ns at slow, +0.108 ns against release 1.1, spread
+0.441 ns), and its ECO result failed the spare report (a register 364 um
+from a cluster, because the port registers moved to their pins after the
+clusters were placed) and every netlist simulation, because each spare tie
+net had its cell's name. The spares now come after the port registers and
+their tie nets end in ``_low``.
+
+The clean-checkout run
+----------------------
+
+Trial C's configuration, with those two fixes, went to GDS as the
+clean-checkout ``make signoff`` at ``8b950ab`` (eight threads, 1 h 54 min,
+detailed routing 25 min with no violation). The ECO stage inserted 22 delay
+cells for hold and nothing else::
+
+    ECO TIMING 6_0_eco_input slow: setup WNS 0.306 ns TNS 0.000 ns, hold WNS 0.127 ns TNS 0.000 ns
+    ECO TIMING 6_0_eco_input fast: setup WNS 2.340 ns TNS 0.000 ns, hold WNS 0.013 ns TNS 0.000 ns
+    ECO 22 endpoints under the hold target, 22 delay cells inserted
+    ECO TIMING 6_1_fill fast: setup WNS 2.340 ns TNS 0.000 ns, hold WNS 0.040 ns TNS 0.000 ns
+    SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================== ================ ================ ================
+at slow, 8.333 ns        release 1.1      release 2.0      release 2.0
+                         layout           global route     routed, signed off
+======================== ================ ================ ================
+setup WNS                -0.437 ns        +0.258 ns        +0.306 ns
+port class               -0.437 ns        --               +0.650 ns
+``cand_ready``           -0.437 ns        --               +0.943 ns
+insertion loop           +0.033 ns        --               +0.670 ns
+SRAM read                +0.588 ns        --               +0.306 ns
+``u_grid``               +0.707 ns        --               +0.724 ns
+hold WNS at fast         +0.041 ns        +0.036 ns        +0.040 ns
+register spread          0.477 ns         --               0.318 ns
+======================== ================ ================ ================
+
+The SRAM reads lost 0.28 ns against release 1.1 on 11 capture flip-flops
+that the register-site step left behind a buffer (``worst_paths.rst``). The
+clock check read an insertion of 2.154 ns at slow and 0.959 ns at fast
+(+0.087 and +0.043 ns against release 1.1), an SRAM advance of 1.013 and
+0.443 ns, and port registers from -0.183 to +0.080 ns of the mean at slow.

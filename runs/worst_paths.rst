@@ -309,3 +309,48 @@ and the rest of the rows that it had were the same. The hold through
 The grid flag's setup comes from the carry chain of the cell sums, which
 reaches the flag two gates after the carry. The crossing into
 ``u_fab_regs/grid_saturated`` is bounded by its 9.433 ns maximum delay.
+
+Release 2.0
+-----------
+
+The same script on the release 2.0 result at 8.333 ns, the ECO result of
+the clean-checkout run at ``8b950ab``, with that run's extraction. The two
+worst setup paths are SRAM reads of ``u_frame_ram1`` whose capture
+flip-flops are not beside their pins::
+
+    SETUP 1 slack +0.306 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[31]
+      to     u_frame_ram1/a_rdata[31]$_DFF_P_/D
+      cells  2, nets 2, wire 706.2 um routed (191.1 fF extracted)
+    SETUP 2 slack +0.364 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[28]
+      to     u_frame_ram1/a_rdata[28]$_DFF_P_/D
+    SETUP 3 slack +0.494 ns, setup at clk_core
+      from   u_grid_ram1/u_macro/A_DOUT[18]
+      to     u_grid_ram1/rdata[18]$_DFF_P_/D
+    UNIT u_list slack +0.670 ns, setup at clk_core
+      from   u_list/sorted_power[0][2]$_SDFF_PN0_/Q
+      to     u_list/entry_power[19]$_DFF_P_/D
+      cells  23, nets 23, wire 2387.7 um routed (467.9 fF extracted)
+    UNIT u_grid slack +0.724 ns, setup at clk_core
+      from   u_grid_ram1/rdata[2]$_DFF_P_/Q
+      to     u_grid/bank1_din[11]$_DFF_PN0_/D
+    HOLD slack +0.040 ns, hold at clk_core
+      from   u_sequencer/carrier_step[6]$_DFFE_PP_/Q
+      to     u_frontend/phase_even[7]$_SDFFE_PP0P_/SCD
+
+- The timing-driven global placer put a buffer on 11 SRAM read data nets
+  at 8.333 ns. ``flow/register_sites.tcl`` moves a capture flip-flop in
+  front of its pin only when the flip-flop is the net's one load, so it
+  placed 437 of the 448 capture flip-flops (448 in release 1.1), and the
+  other 11 stayed where the placer left them. ``A_DOUT[31]`` of
+  ``u_frame_ram1`` reaches its flip-flop through a ``buf_8`` beside the pin
+  and 706 um of wire. Every capture flip-flop that stands in front of its
+  pin keeps at least +0.628 ns.
+- The insertion loop keeps +0.670 ns (+0.033 ns on the release 1.1 layout
+  at this period), with the list under the east half of the grid pair.
+- The worst port path is ``bist_en`` into the BIST bus at +0.650 ns.
+  ``cand_ready`` keeps +0.943 ns into the output buffer's entries beside the
+  pins (-0.437 ns on the release 1.1 layout at this period), and
+  ``cand_data`` +0.960 ns.
+- Hold at fast is the ECO's target, +0.040 ns.
