@@ -26,7 +26,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # MODEL, CASES AND OWN CHECKS
-.PHONY: cases model-check xcheck bench eco-bench early ci
+.PHONY: cases model-check xcheck bench early ci
 
 cases:
 	python3 tests/cases/generate.py

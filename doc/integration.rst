@@ -232,18 +232,19 @@ corner, and a session must read the file of the corner that it times. The
 files are meant for the block's own netlist and SPEF, and are not
 constraints for the chip.
 
-``make views`` takes the registers from the routed design. On the 1.1
-result both modes pick these:
+``make views`` takes the registers from the routed design. On the release
+2.0 result both modes pick these:
 
-=========== ============= ====================================================
+=========== ============= ==============================================================
 clock       corner        reference pin
-=========== ============= ====================================================
-clk_core    slow, typical ``u_fft/corr_lanes[2]$_DFF_PN0_/CLK``
-clk_core    fast          ``u_bist_bus/south_bist_bm[20]$_DFF_P_/CLK``
-clk_fab     slow          ``u_fab_regs/hrdata[20]$_DFF_PN0_/CLK``
-clk_fab     typical       ``u_fab_regs/cfg_threshold_factor[5]$_DFF_P_/CLK``
-clk_fab     fast          ``u_cdc_bridge/u_busy_sync/first_stage$_DFF_P_/CLK``
-=========== ============= ====================================================
+=========== ============= ==============================================================
+clk_core    slow          ``u_fft/u_butterfly/u_imag/partial_sum[0][46]$_DFF_P_/CLK``
+clk_core    typical       ``u_bist_bus/west_bm[21]$_DFF_P_/CLK``
+clk_core    fast          ``u_fft/bank0_b_din[22]$_DFF_PN0_/CLK``
+clk_fab     slow          ``u_fab_regs/cfg_carrier_step[10]$_DFF_P_/CLK``
+clk_fab     typical       ``u_fab_regs/cfg_doppler_bin[4]$_DFF_P_/CLK``
+clk_fab     fast          ``u_fab_regs/noise_sum[20]$_DFFE_PN0P_/CLK``
+=========== ============= ==============================================================
 
 No single ``clk_core`` register comes within 1 ps of the pick at all three
 corners, so each corner has an SDC of its own. On the 1.0 release database
@@ -258,25 +259,25 @@ the two differ by more than 1 ps. The session with the sign-off SDC must
 also give sign-off's own figures at every output port and at the worst
 endpoint of each input port's paths, and pick the same registers. The
 table is written to ``build/handoff_sdc_check.csv``; the table of the
-release 1.1 database is kept as ``runs/handoff_sdc_check.csv``.
+release 2.0 database is kept as ``runs/handoff_sdc_check.csv``.
 
-On the release 1.1 result (the clean-checkout run at f84c0a9) the check
-passed in both modes at all three corners, as it had on the 1.0 release
-database and on the first cut of 1.1. Under either SDC, 398 ports have a
-constrained path, and the other twelve are the clocks, ``scan_mode``,
-``scan_en`` and the unused AHB-Lite inputs. Sign-off's own figures came from
-that run's whole sign-off, in the same clone.
+On the release 2.0 result (the clean-checkout run at 8b950ab) the check
+passed in both modes at all three corners, as it had on the 1.0 and 1.1
+release databases. Under either SDC, 398 ports have a constrained path, and
+the other twelve are the clocks, ``scan_mode``, ``scan_en`` and the unused
+AHB-Lite inputs. Sign-off's own figures came from that run's whole
+sign-off, in the same clone.
 
 ====== ================= ========= ============ ===============================
 mode   corner            figures   largest      sign-off SDC session against
                                    difference   sign-off's own figures
 ====== ================= ========= ============ ===============================
-func   slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
-func   typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
-func   fast_1p32V_m40C   795       0.000 ps     736 figures within 0.004 ps
-shift  slow_1p08V_125C   795       0.000 ps     739 figures within 0.008 ps
-shift  typ_1p20V_25C     795       0.000 ps     739 figures within 0.000 ps
-shift  fast_1p32V_m40C   795       0.000 ps     736 figures within 0.004 ps
+func   slow_1p08V_125C   795       0.000 ps     735 figures within 0.007 ps
+func   typ_1p20V_25C     795       0.000 ps     735 figures within 0.000 ps
+func   fast_1p32V_m40C   795       0.000 ps     735 figures within 0.004 ps
+shift  slow_1p08V_125C   795       0.000 ps     735 figures within 0.009 ps
+shift  typ_1p20V_25C     795       0.000 ps     735 figures within 0.000 ps
+shift  fast_1p32V_m40C   795       0.000 ps     735 figures within 0.005 ps
 ====== ================= ========= ============ ===============================
 
 On the 1.0 release database, with the ``clk_core`` pin of the functional slow
