@@ -37,6 +37,7 @@ figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports, worst di
 on the same database. The kit's extra DRC rules have not been run on the
 release 2.0 layout (see the open items). The commits after 8b950ab change
 documents, records and comments only, and no recipe, script or source.
+**Release 2.0** is commit d59ee6f, which adds that run's record.
 
 ## Releases
 
@@ -45,7 +46,7 @@ documents, records and comments only, and no recipe, script or source.
 | 1.0 | 2548f9b | clean-checkout `make signoff` at 1c90215, SIGNOFF PASS; `make release-check` at 2548f9b, PASS | first release, 106 MHz |
 | 1.1 (first cut, superseded) | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | as 1.1 below with the rdata[13] split alone; two pins stayed within 5% of their capacitance limit |
 | 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS; rebuilt bit for bit by `make release-1.1` (`runs/release_1_1_rebuild.rst`) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
-| 2.0 | @@RELEASE_COMMIT@@ | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules not run yet | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
+| 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules not run yet | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
 
 ## Targets
 
