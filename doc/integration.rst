@@ -57,16 +57,16 @@ scan inputs are checked in either mode, so both sets have the same arcs.
 They agree within 0.3 ps except at ``rst_core_n``, which in the shift mode
 bypasses the synchronizer and reaches every ``clk_core`` register directly.
 Its setup figure against ``clk_core`` is then much larger. The table gives
-it as read from the release 1.1 models, and it was not read again from
-those of release 2.0.
+it as read from the release 2.0 models of the clean run at 8b950ab, with
+release 1.1's figure in parentheses.
 
-================= ============ ============
-corner            func         shift
-================= ============ ============
-slow_1p08V_125C   -0.401 ns    3.035 ns
-typ_1p20V_25C     -0.353 ns    1.695 ns
-fast_1p32V_m40C   -0.340 ns    0.928 ns
-================= ============ ============
+================= ===================== =====================
+corner            func                  shift
+================= ===================== =====================
+slow_1p08V_125C   -1.004 ns (-0.402)    2.171 ns (3.037)
+typ_1p20V_25C     -0.719 ns (-0.354)    1.225 ns (1.696)
+fast_1p32V_m40C   -0.558 ns (-0.341)    0.668 ns (0.929)
+================= ===================== =====================
 
 Every figure is taken at the block's own pins. Setup and hold of an input
 are counted from the clock at the block's clock pin, and the clock-to-output

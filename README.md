@@ -126,9 +126,8 @@ die-area goal).
   Doppler pass only. An abort that meets the last write of a frame load or
   of a code build, or candidate sending, ends up to two cycles later or when
   the port is free.
-- The timing models carry no OCV derate of their own, and the `rst_core_n`
-  setup figures of the integration notes are those of the release 1.1
-  models (`doc/integration.rst`).
+- The timing models carry no OCV derate of their own
+  (`doc/integration.rst`).
 - `scan_out` has no defined value outside test, because six chains end on
   flip-flops without reset (interface document). The four-state check
   leaves it out.
