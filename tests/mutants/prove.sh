@@ -15,8 +15,9 @@ declare -A reads=(
   [gold_phase_bit4]="rtl/gold_code_gen.sv"
   [fft_forward_reset]="rtl/acq_pkg.sv rtl/twiddle_rom.sv rtl/fft_butterfly.sv rtl/fft_engine.sv tests/mutants/dot_product_free.sv"
   [fft_exponent_inverse]="rtl/acq_pkg.sv rtl/acq_sequencer.sv rtl/clock_gate.sv tests/scan/sg13g2_slgcp_1.v rtl/twiddle_rom.sv rtl/fft_butterfly.sv rtl/fft_engine.sv tests/mutants/dot_product_free.sv rtl/doppler_bins.sv rtl/grid_accumulator.sv"
+  [fft_done_stage]="rtl/acq_pkg.sv rtl/twiddle_rom.sv rtl/fft_butterfly.sv rtl/fft_engine.sv tests/mutants/dot_product_free.sv"
 )
-names=(abort_sync_reset gold_phase_bit4 fft_forward_reset fft_exponent_inverse)
+names=(abort_sync_reset gold_phase_bit4 fft_forward_reset fft_exponent_inverse fft_done_stage)
 
 # Induction length limit and time limit per proof
 max_steps=4

@@ -116,9 +116,9 @@ die-area goal).
 - Survivors of the mutant draw: the three mutants of release 1.0 with proofs
   in `tests/mutants/`, the FFT exponent written at every inverse edge,
   proved unable to change what the Doppler unit reads
-  (`fft_exponent_inverse`), and a new control mutant, `u_fft.done` stuck at
-  0 in the logic of `u_fft.stage` (`rtl/fft_engine.sv` line 97), which looks
-  equivalent but has no proof. The Doppler abort mutant is now caught by
+  (`fft_exponent_inverse`), and a control mutant of the release 2.0 RTL,
+  `u_fft.done` stuck at 0 in the logic of `u_fft.stage`
+  (`rtl/fft_engine.sv` line 97), proved equivalent (`fft_done_stage`). The Doppler abort mutant is now caught by
   `tests/bench/survivor_tb.sv` (`runs/rtl_bench.rst`). In the grid flag
   logic, a lost reset of `u_grid.saturated` cannot be seen at a port, and
   the `rounded[m][16]` term of a bin power clip is redundant.
