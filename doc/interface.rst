@@ -226,12 +226,63 @@ waits in the output buffer and ends the search after the candidate on
 
 The abort level is set at the ``clk_fab`` edge that ends the ABORT's address
 phase, and the core takes it at the second ``clk_core`` edge after that edge
-(edge n). An abort that meets an FFT step (a transform or the multiply pass)
-or the Doppler and grid pass ends the search in a fixed number of cycles.
-The units are told at edge n + 1 and have stopped at edge n + 2, the core
-records ABORTED at edge n + 3, and its busy level falls at edge n + 4. The
-done then crosses as for any search, so ``irq`` rises at the fifth
-``clk_fab`` edge after edge n + 4.
+(edge n). The units are told at edge n + 1 and have stopped at edge n + 2. The
+core records ABORTED at the end of the first cycle in which it finds every unit
+idle, which is edge n + 3 in most phases, and its busy level falls one edge
+later. The done then crosses as for any search, so ``irq`` rises at the fifth
+``clk_fab`` edge after the edge at which busy falls.
+
+The table gives that edge for each phase. Edge a is the edge at which the core
+accepts the START, the third ``clk_core`` edge after the ``clk_fab`` edge that
+ends the START's address phase. Edge r is the fourth ``clk_core`` edge after the
+third ``clk_fab`` edge after edge a. Edge m takes the last beat of a frame, and
+edge t takes the candidate on ``cand_data``. The last cycle of a step is the
+cycle in which its unit reports done, at the end of which the core would start
+the next step.
+
+============================================================ ==================
+phase or condition                                           busy falls at edge
+============================================================ ==================
+CHECK (n = a)                                                r
+code generation, n = a + 1025 to a + 1027                    a + 1030
+frame load, n = m + 1 to m + 4                               m + 7
+last cycle of an FFT step or of the candidate list           n + 3
+last cycle of a Doppler and grid pass before the last period n + 3
+a candidate on ``cand_data`` after edge n + 1                t + 3
+COMPLETE recorded at edge n                                  n + 1
+any other cycle of a search                                  n + 4
+============================================================ ==================
+
+Busy never falls before edge r, whatever the table gives, because the core
+drops busy only once it has seen the request low, and the request falls at
+the third ``clk_fab`` edge after edge a. This holds back only an abort that
+reaches the core within a few cycles of the START. CHECK is the one cycle
+after edge a, and an ABORT can reach the core in it only when ``clk_fab``
+runs faster than half the ``clk_core`` frequency, which never happens at the
+nominal clocks.
+
+The code generation writes its last point pair at edge a + 1026, and a frame
+load writes its last beat to memory at edge m + 2. An abort stops neither the
+last write nor the done that follows it, so an abort taken from the edge
+before the last write up to the last cycle of the step ends at the fixed edge
+of the table.
+
+At the ports, the last cycle of a code transform, or of a pass that a frame
+load follows, is the cycle two edges before ``smp_ready`` would rise. In the
+last period the candidate list collects during the pass, so an abort in the
+last cycle of that pass ends at n + 4. The candidate list's last cycle begins
+at edge t + 1, where t takes its last candidate. A search aborted there ends
+ABORTED although every candidate was sent, so NOISE_SUM, THRESHOLD and
+CANDIDATES keep their values. From edge t + 2 the core has recorded COMPLETE,
+and an abort taken then has no effect.
+
+The candidate list stops as any other step while ``cand_valid`` is low after
+edge n + 1. A candidate that is on ``cand_data`` after that edge must be taken
+first, so with ``cand_ready`` low the end waits on the receiver. The candidate
+waiting behind it in the output buffer is dropped at edge n + 2.
+
+A search stopped by ``bist_en`` takes the same path, but its timing is not
+stated here and no bench run checks it.
 
 Resets
 ------

@@ -47,12 +47,14 @@ files = ["tb/sample_source.sv", "tests/bench/candidate_stream_tb.sv"]
 plusargs = ["+test=patterns", "+test=random +seed=1", "+test=random +seed=2", "+test=abort", "+test=core_reset", "+test=first_cycle"]
 
 # ABORT TIMING BENCH
-# The end of an aborted search in an FFT step and in the Doppler pass, timed at
-# irq with clk_fab at 2.88 clk_core periods, so that one core cycle shows.
+# The end of an aborted search in every phase of the interface document's table,
+# timed at irq. abort_end runs clk_fab at 2.88 clk_core periods, which shows an
+# end one core cycle late. The other runs take clk_fab at 1.17 periods, at which
+# one search shows an end one core cycle early or late, and reach CHECK.
 [[extra_bench]]
 top = "survivor_tb"
 files = ["tests/bench/survivor_tb.sv"]
-plusargs = ["+test=abort_end"]
+plusargs = ["+test=abort_end", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send"]
 
 # STRUCTURE
 [[allow]]

@@ -14,16 +14,21 @@ module survivor_tb;
   localparam logic [11:0] REG_PERIODS = 12'h024;
   localparam logic [11:0] REG_GRID_SHIFT = 12'h028;
   localparam logic [11:0] REG_THRESHOLD_FACTOR = 12'h02C;
+  localparam logic [11:0] REG_CANDIDATES = 12'h038;
 
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] STATUS_ABORTED = 32'(RESULT_ABORTED) << 4;
+  localparam logic [31:0] STATUS_FIELDS = 32'h7F;        // all but GRID_SATURATED
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
+  localparam int     BEATS_PER_FRAME = 512;
   localparam int     BEATS_PER_PERIOD = 2048;
   localparam int     PERIODS = 3;
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 400000;       // for each search
+  localparam int     HOLD_BEAT = 400;                // beat of a frame at which the source can wait
+  localparam int     CODE_LAST_WRITE = 1026;         // edges from edge a to the last code write
 
   // Edges from the abort level to the fall of the core's busy level: two in the
   // synchronizer and four more in the core. irq then rises at the fifth clk_fab edge.
@@ -39,6 +44,14 @@ module survivor_tb;
   // so a late end would never show.
   localparam real     FAB_TO_CORE_PERIOD = 2.88;
   localparam realtime EDGE_MARGIN = 1.0;
+
+  // The tests other than abort_end run clk_fab at 1.17 clk_core periods, 103 MHz.
+  // A clk_fab edge then fits in the clk_core cycle before the expected fall of
+  // busy and the next one in the cycle after it, so one search shows an end
+  // one cycle early or late, whatever the offset of the end from edge n. At
+  // 2.88 periods most offsets show one of the two at best. An ABORT can also
+  // reach the core in CHECK only with clk_fab faster than half clk_core.
+  localparam real FAST_FAB_TO_CORE_PERIOD = 1.17;
 
   // PORTS
   logic        clk_core;
@@ -85,10 +98,13 @@ module survivor_tb;
   real fab_period_ns;
 
   initial begin
+    string clock_test;
     core_period_ns = 8.333;
     if ($value$plusargs("period_ns=%f", core_period_ns))
       $display("clk_core period %0.3f ns", core_period_ns);
     fab_period_ns = FAB_TO_CORE_PERIOD * core_period_ns;
+    if ($value$plusargs("test=%s", clock_test) && clock_test != "abort_end")
+      fab_period_ns = FAST_FAB_TO_CORE_PERIOD * core_period_ns;
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
@@ -108,17 +124,35 @@ module survivor_tb;
   longint  core_cycles;
   realtime core_edge;
   realtime core_step;
+  realtime core_first;
+  longint  fab_cycles;
+  realtime fab_first;
+  realtime fab_step;
 
   initial begin
     core_cycles = 0;
     core_edge = 0.0;
     core_step = 0.0;
+    core_first = 0.0;
+    fab_cycles = 0;
+    fab_first = 0.0;
+    fab_step = 0.0;
   end
 
   always @(posedge clk_core) begin
     core_step = $realtime - core_edge;
     core_edge = $realtime;
     core_cycles = core_cycles + 1;
+    if (core_cycles == 1)
+      core_first = core_edge;
+  end
+
+  always @(posedge clk_fab) begin
+    fab_cycles = fab_cycles + 1;
+    if (fab_cycles == 1)
+      fab_first = $realtime;
+    else if (fab_cycles == 2)
+      fab_step = $realtime - fab_first;
   end
 
   // DESIGN
@@ -162,9 +196,10 @@ module survivor_tb;
   );
 
   // BENCH STATE
-  int  failures;
-  int  checks;
-  bit  end_checked;
+  int     failures;
+  int     checks;
+  bit     end_checked;
+  longint search_start;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL %s", message);
@@ -181,17 +216,22 @@ module survivor_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    if (core_cycles > WATCHDOG_CYCLES) begin
-      $display("BENCH FAIL watchdog: %0d clk_core cycles", core_cycles);
+    if (core_cycles - search_start > WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL watchdog: %0d clk_core cycles in one search", core_cycles - search_start);
       $finish;
     end
   end
 
   // SAMPLE SOURCE
   // Every beat is on offer as soon as the engine is ready. The content does
-  // not move any step of the search in time.
+  // not move any step of the search in time. A test may hold the source with
+  // hold_beat beats taken until edge resume_edge, which places the last beat
+  // of a frame on an edge of its choice.
   int          beats_taken;
   bit          beat_offered;
+  bit          source_on;
+  int          hold_beat;
+  longint      resume_edge;
   logic [31:0] random_state;
 
   always @(negedge clk_core) begin
@@ -201,6 +241,7 @@ module survivor_tb;
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     smp_data = random_state;
+    smp_valid = source_on && !(beats_taken == hold_beat && core_cycles < resume_edge);
     beat_offered = smp_valid && smp_ready === 1'b1;
   end
 
@@ -234,14 +275,19 @@ module survivor_tb;
     check_value(what, value, expected);
   endtask
 
-  task automatic start_search(input logic [5:0] prn, input logic [4:0] periods);
+  task automatic configure(input logic [5:0] prn, input logic [4:0] periods, input logic [7:0] threshold_factor);
     write_register(REG_PRN, 32'(prn));
     write_register(REG_CARRIER_STEP, 32'h0060_0000);
     write_register(REG_DOPPLER_BIN, 32'h3);
     write_register(REG_PERIODS, 32'(periods));
     write_register(REG_GRID_SHIFT, 32'd42);
-    write_register(REG_THRESHOLD_FACTOR, 32'd160);
+    write_register(REG_THRESHOLD_FACTOR, 32'(threshold_factor));
     beats_taken = 0;
+    search_start = core_cycles;
+  endtask
+
+  task automatic start_search(input logic [5:0] prn, input logic [4:0] periods);
+    configure(prn, periods, 8'd160);
     write_register(REG_START, 32'h1);
   endtask
 
@@ -355,6 +401,448 @@ module survivor_tb;
     check_value("beats taken before the ABORT in the Doppler pass", beats_taken, 2 * BEATS_PER_PERIOD);
   endtask
 
+  // EDGE ARITHMETIC
+  // Rising edges are numbered from 1, as core_cycles and fab_cycles count
+  // them. Both clocks are strictly periodic, so an edge far ahead is placed
+  // exactly.
+  function automatic realtime core_time(input longint edge_index);
+    return core_first + (edge_index - 1) * core_step;
+  endfunction
+
+  function automatic longint core_edge_after(input realtime moment);
+    return longint'($floor((moment - core_first) / core_step)) + 2;
+  endfunction
+
+  function automatic realtime fab_time(input longint edge_index);
+    return fab_first + (edge_index - 1) * fab_step;
+  endfunction
+
+  function automatic longint fab_edge_after(input realtime moment);
+    return longint'($floor((moment - fab_first) / fab_step)) + 2;
+  endfunction
+
+  function automatic bit clear_of_core(input realtime moment);
+    realtime offset;
+    offset = moment - core_time(core_edge_after(moment) - 1);
+    return offset >= EDGE_MARGIN && core_step - offset >= EDGE_MARGIN;
+  endfunction
+
+  // Edge n of an ABORT whose address phase ends at clk_fab edge fab_edge
+  function automatic longint abort_taken(input longint fab_edge);
+    return core_edge_after(fab_time(fab_edge)) + 1;
+  endfunction
+
+  // Edge a of a START whose address phase ends at clk_fab edge fab_edge
+  function automatic longint start_accepted(input longint fab_edge);
+    return core_edge_after(fab_time(fab_edge)) + 2;
+  endfunction
+
+  // END WINDOWS
+  // irq shows an end one cycle late only if the first clk_fab edge after the
+  // expected fall of busy comes within one clk_core cycle of it, and one cycle
+  // early only if the clk_fab edge before it does.
+  function automatic bit end_shows(input longint fall_edge);
+    realtime fall;
+    realtime next_fab;
+    realtime last_fab;
+    fall = core_time(fall_edge);
+    next_fab = fab_time(fab_edge_after(fall));
+    last_fab = next_fab - fab_step;
+    return next_fab - fall >= EDGE_MARGIN && fall + core_step - next_fab >= EDGE_MARGIN
+           && fall - last_fab >= EDGE_MARGIN && last_fab - (fall - core_step) >= EDGE_MARGIN;
+  endfunction
+
+  // First clk_fab edge for an ABORT taken at edge min_taken or later whose
+  // end, fall_offset edges after edge n, shows either error
+  function automatic bit plan_abort(input longint min_taken, input int fall_offset,
+                                    output longint abort_edge, output longint taken_edge);
+    longint first;
+    first = fab_edge_after(core_time(min_taken - 2));
+    if (first < fab_cycles + 2)
+      first = fab_cycles + 2;
+    for (longint candidate = first; candidate < first + 200; candidate++) begin
+      if (clear_of_core(fab_time(candidate)) && abort_taken(candidate) >= min_taken
+          && end_shows(abort_taken(candidate) + fall_offset)) begin
+        abort_edge = candidate;
+        taken_edge = abort_taken(candidate);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Edge r. busy cannot fall before the fourth clk_core edge after the third
+  // clk_fab edge after edge a, at which the request falls.
+  function automatic longint request_floor(input longint accept_edge);
+    return core_edge_after(fab_time(fab_edge_after(core_time(accept_edge)) + 2)) + 3;
+  endfunction
+
+  // clk_fab edges that first see busy and drop the request
+  function automatic bit request_clear(input longint accept_edge);
+    longint busy_seen;
+    busy_seen = fab_edge_after(core_time(accept_edge));
+    return clear_of_core(fab_time(busy_seen)) && clear_of_core(fab_time(busy_seen + 2));
+  endfunction
+
+  // First pair of clk_fab edges for a START and an ABORT taken at edge
+  // a + taken_offset whose end, at edge a + fall_offset or at edge r if that
+  // is later, shows either error
+  function automatic bit plan_start_abort(input longint taken_offset, input longint fall_offset,
+                                          output longint start_edge, output longint abort_edge,
+                                          output longint accept_edge, output longint fall_edge);
+    longint candidate_abort;
+    longint accept;
+    longint fall;
+    for (longint candidate = fab_cycles + 2; candidate < fab_cycles + 400; candidate++) begin
+      accept = start_accepted(candidate);
+      candidate_abort = fab_edge_after(core_time(accept + taken_offset - 2));
+      fall = accept + fall_offset;
+      if (request_floor(accept) > fall)
+        fall = request_floor(accept);
+      if (clear_of_core(fab_time(candidate)) && clear_of_core(fab_time(candidate_abort))
+          && (request_clear(accept) || request_floor(accept) + 2 < accept + fall_offset)
+          && candidate_abort > candidate && abort_taken(candidate_abort) == accept + taken_offset
+          && end_shows(fall)) begin
+        start_edge = candidate;
+        abort_edge = candidate_abort;
+        accept_edge = accept;
+        fall_edge = fall;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // PLANNED WRITES
+  // The address phase ends at clk_fab edge fab_edge.
+  task automatic write_at(input logic [11:0] address, input longint fab_edge);
+    @(negedge clk_fab);
+    while (fab_cycles < fab_edge - 1)
+      @(negedge clk_fab);
+    if (fab_cycles != fab_edge - 1) begin
+      fail($sformatf("write to 0x%03h planned for a clk_fab edge already past", address));
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = 32'h1;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("response at 0x%03h: hreadyout %b, hresp %b", address, ahb_hreadyout, ahb_hresp));
+    @(posedge clk_fab);
+  endtask
+
+  // The ABORT's address phase is in the START's data phase.
+  task automatic start_then_abort(input longint start_edge);
+    @(negedge clk_fab);
+    while (fab_cycles < start_edge - 1)
+      @(negedge clk_fab);
+    if (fab_cycles != start_edge - 1) begin
+      fail("START planned for a clk_fab edge already past");
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REG_START;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fab);
+    ahb_haddr = REG_ABORT;
+    ahb_hwdata = 32'h1;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("START response: hreadyout %b, hresp %b", ahb_hreadyout, ahb_hresp));
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("ABORT response: hreadyout %b, hresp %b", ahb_hreadyout, ahb_hresp));
+    @(posedge clk_fab);
+  endtask
+
+  // PORT CHECKS
+  // busy must fall at edge fall_edge, so irq rises at the fifth clk_fab edge after it.
+  task automatic check_end(input string what, input longint fall_edge, input logic [2:0] result);
+    logic [31:0] status;
+    if (core_cycles >= fall_edge) begin
+      fail($sformatf("%s: end at edge %0d planned too late", what, fall_edge));
+      return;
+    end
+    check_value({what, ": irq before the end"}, irq, 1'b0);
+    wait (core_cycles == fall_edge);
+    repeat (IDLE_TO_IRQ_EDGES - 1) @(posedge clk_fab);
+    @(negedge clk_fab);
+    check_value({what, ": irq one clk_fab cycle before it is due"}, irq, 1'b0);
+    @(negedge clk_fab);
+    check_value({what, ": irq at the fifth clk_fab edge after the end"}, irq, 1'b1);
+
+    ahb_transfer(1'b0, REG_STATUS, 32'h0, status);
+    check_value({what, ": STATUS"}, status & STATUS_FIELDS, 32'(result) << 4);
+    check_register({what, ": IRQ_STATUS"}, REG_IRQ_STATUS, IRQ_DONE);
+    write_register(REG_IRQ_STATUS, IRQ_DONE);
+    repeat (2) @(negedge clk_fab);
+    check_value({what, ": irq after clear"}, irq, 1'b0);
+  endtask
+
+  // No frame load and no candidate after edge from_edge, up to edge to_edge
+  task automatic check_ports_quiet(input string what, input longint from_edge, input longint to_edge);
+    @(negedge clk_core);
+    while (core_cycles <= to_edge) begin
+      if (core_cycles >= from_edge && smp_ready !== 1'b0)
+        fail($sformatf("%s: smp_ready %b after edge %0d", what, smp_ready, core_cycles));
+      if (core_cycles >= from_edge && cand_valid !== 1'b0)
+        fail($sformatf("%s: cand_valid %b after edge %0d", what, cand_valid, core_cycles));
+      @(negedge clk_core);
+    end
+  endtask
+
+  // The candidate of index rank is taken at edge take_edge.
+  task automatic take_at(input string what, input longint take_edge, input int rank);
+    @(negedge clk_core);
+    while (core_cycles < take_edge - 1)
+      @(negedge clk_core);
+    if (core_cycles != take_edge - 1) begin
+      fail($sformatf("%s: take at edge %0d planned too late", what, take_edge));
+      return;
+    end
+    check_value({what, ": cand_valid before the take"}, cand_valid, 1'b1);
+    check_value({what, ": candidate on the port"}, cand_data[4:0], 5'(rank));
+    cand_ready = 1'b1;
+    @(negedge clk_core);
+    cand_ready = 1'b0;
+  endtask
+
+  // Every candidate but the last is taken, and the last is left on the port.
+  task automatic take_all_but_last(input string what);
+    int rank;
+    rank = 0;
+    forever begin
+      @(negedge clk_core);
+      cand_ready = 1'b0;
+      if (cand_valid === 1'b1) begin
+        if (cand_data[4:0] !== 5'(rank))
+          fail($sformatf("%s: candidate %0d on the port, expected %0d", what, cand_data[4:0], rank));
+        if (rank == LIST_LEN - 1)
+          break;
+        cand_ready = 1'b1;
+        rank++;
+      end
+    end
+  endtask
+
+  // TEST: ABORT FROM CHECK TO THE CODE TRANSFORM
+  // Edges are counted from edge a, at which the core accepts the START. PRN 7
+  // differs from the PRN of the first search, and no search but the last
+  // completes its code spectrum, so every search builds it.
+  task automatic code_abort(input string what, input longint taken_offset, input longint fall_offset,
+                            input bit quiet);
+    longint start_edge;
+    longint abort_edge;
+    longint accept_edge;
+    longint fall_edge;
+    configure(6'd7, 5'd1, 8'd160);
+    if (!plan_start_abort(taken_offset, fall_offset, start_edge, abort_edge, accept_edge, fall_edge)) begin
+      fail({what, ": no clk_fab edges fit"});
+      return;
+    end
+    fork
+      if (abort_edge == start_edge + 1)
+        start_then_abort(start_edge);
+      else begin
+        write_at(REG_START, start_edge);
+        write_at(REG_ABORT, abort_edge);
+      end
+      check_end(what, fall_edge, RESULT_ABORTED);
+      if (quiet)
+        check_ports_quiet(what, 0, fall_edge + 20);
+    join
+  endtask
+
+  // The first search measures the code build from edge a to the rise of
+  // smp_ready, two edges after the last cycle of the code transform, and is
+  // aborted early in its frame load.
+  task automatic test_code_abort();
+    longint start_edge;
+    longint accept_edge;
+    longint abort_edge;
+    longint taken_edge;
+    longint build;
+
+    configure(6'd5, 5'd1, 8'd160);
+    start_edge = fab_cycles + 2;
+    while (!clear_of_core(fab_time(start_edge)))
+      start_edge++;
+    accept_edge = start_accepted(start_edge);
+    write_at(REG_START, start_edge);
+    wait (smp_ready === 1'b1);
+    build = core_cycles - accept_edge;
+    $display("%0d clk_core edges from the accepting edge to the first frame load", build);
+    if (!plan_abort(core_cycles + 3, 4, abort_edge, taken_edge)) begin
+      fail("no clk_fab edge fits the ABORT in a frame load");
+      return;
+    end
+    fork
+      write_at(REG_ABORT, abort_edge);
+      check_end("abort early in a frame load", taken_edge + 4, RESULT_ABORTED);
+    join
+
+    code_abort("abort in CHECK", 0, 3, 1'b0);
+    code_abort("abort in the code generation", CODE_LAST_WRITE - 2, CODE_LAST_WRITE + 2, 1'b0);
+    code_abort("abort one edge before the last code write", CODE_LAST_WRITE - 1, CODE_LAST_WRITE + 4, 1'b0);
+    code_abort("abort at the last code write", CODE_LAST_WRITE, CODE_LAST_WRITE + 4, 1'b0);
+    code_abort("abort in the last cycle of the code generation", CODE_LAST_WRITE + 1, CODE_LAST_WRITE + 4, 1'b0);
+    code_abort("abort as the code transform starts", CODE_LAST_WRITE + 2, CODE_LAST_WRITE + 6, 1'b0);
+    code_abort("abort in the code transform", 5000, 5004, 1'b0);
+    code_abort("abort in the last cycle of the code transform", build - 2, build + 1, 1'b1);
+  endtask
+
+  // TEST: ABORT AT THE END OF A FRAME LOAD
+  // The source holds the last beats of frame 0 back so that they end at edge
+  // m = n - after_beat, and busy must fall at edge m + fall.
+  task automatic load_abort(input string what, input int after_beat, input int fall);
+    longint abort_edge;
+    longint taken_edge;
+    longint last_beat;
+    hold_beat = HOLD_BEAT;
+    resume_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    start_search(6'd5, 5'd1);
+    wait (beats_taken == HOLD_BEAT);
+    if (!plan_abort(core_cycles + BEATS_PER_FRAME - HOLD_BEAT + after_beat + 8, fall - after_beat,
+                    abort_edge, taken_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    last_beat = taken_edge - after_beat;
+    resume_edge = last_beat - (BEATS_PER_FRAME - HOLD_BEAT);
+    fork
+      write_at(REG_ABORT, abort_edge);
+      check_end(what, last_beat + fall, RESULT_ABORTED);
+      begin
+        wait (beats_taken == BEATS_PER_FRAME);
+        check_value({what, ": edge of the last beat"}, core_cycles, last_beat);
+      end
+    join
+    check_value({what, ": beats taken"}, beats_taken, BEATS_PER_FRAME);
+    hold_beat = -1;
+  endtask
+
+  task automatic test_load_abort();
+    load_abort("abort at the last beat of a frame", 0, 4);
+    load_abort("abort one edge after the last beat", 1, 7);
+    load_abort("abort two edges after the last beat", 2, 7);
+    load_abort("abort three edges after the last beat", 3, 7);
+    load_abort("abort in the last cycle of a frame load", 4, 7);
+    load_abort("abort as the forward transform starts", 5, 9);
+  endtask
+
+  // TEST: ABORT AT THE END OF A PASS
+  // The source holds the last beats of frame 3 of the given period back so
+  // that they end at edge m = n - after_beat. With periods 0 the running
+  // search goes on.
+  task automatic pass_abort(input string what, input int periods, input int period, input longint after_beat,
+                            input int fall);
+    longint abort_edge;
+    longint taken_edge;
+    longint last_beat;
+    hold_beat = (period - 1) * BEATS_PER_PERIOD + 3 * BEATS_PER_FRAME + HOLD_BEAT;
+    resume_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (periods > 0)
+      start_search(6'd5, 5'(periods));
+    wait (beats_taken == hold_beat);
+    if (!plan_abort(core_cycles + BEATS_PER_FRAME - HOLD_BEAT + after_beat + 8, fall, abort_edge, taken_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    last_beat = taken_edge - after_beat;
+    resume_edge = last_beat - (BEATS_PER_FRAME - HOLD_BEAT);
+    fork
+      write_at(REG_ABORT, abort_edge);
+      check_end(what, taken_edge + fall, RESULT_ABORTED);
+      check_ports_quiet(what, last_beat, taken_edge + fall + 20);
+    join
+    hold_beat = -1;
+  endtask
+
+  // The first search measures the gap from the last beat of a period to the
+  // next frame load, which starts two edges after the last cycle of the pass,
+  // and ends in the last cycle of its second and last pass.
+  task automatic test_pass_abort();
+    longint last_beat;
+    longint gap;
+    hold_beat = -1;
+    start_search(6'd5, 5'd2);
+    wait (beats_taken >= BEATS_PER_PERIOD);
+    last_beat = core_cycles;
+    wait (smp_ready === 1'b0);
+    wait (smp_ready === 1'b1);
+    gap = core_cycles - last_beat;
+    $display("%0d clk_core cycles from the last beat of a period to the next frame load", gap);
+
+    pass_abort("abort in the last cycle of the last pass", 0, 2, gap - 2, 4);
+    pass_abort("abort in the last cycle of a pass", 2, 1, gap - 2, 3);
+    pass_abort("abort in a pass", 2, 1, gap - HALF_PASS_CYCLES, 4);
+  endtask
+
+  // TEST: ABORT IN CANDIDATE SENDING
+  // THRESHOLD_FACTOR 0 puts every entry of the list above the threshold. With
+  // cand_ready low the first candidate waits on the port and the second in the
+  // buffer behind it.
+  task automatic send_abort_full(input string what, input int take_after);
+    longint abort_edge;
+    longint taken_edge;
+    cand_ready = 1'b0;
+    configure(6'd5, 5'd1, 8'd0);
+    write_register(REG_START, 32'h1);
+    wait (cand_valid === 1'b1);
+    repeat (10) @(negedge clk_core);
+    if (!plan_abort(core_cycles + 3, take_after + 3, abort_edge, taken_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    fork
+      write_at(REG_ABORT, abort_edge);
+      take_at(what, taken_edge + take_after, 0);
+      check_end(what, taken_edge + take_after + 3, RESULT_ABORTED);
+      check_ports_quiet(what, taken_edge + take_after, taken_edge + take_after + 23);
+    join
+  endtask
+
+  // The last candidate is taken at edge n + take_after.
+  task automatic send_abort_last(input string what, input int take_after, input int fall, input logic [2:0] result);
+    longint abort_edge;
+    longint taken_edge;
+    cand_ready = 1'b0;
+    configure(6'd5, 5'd1, 8'd0);
+    write_register(REG_START, 32'h1);
+    take_all_but_last(what);
+    repeat (4) @(negedge clk_core);
+    if (!plan_abort(core_cycles + 6, fall, abort_edge, taken_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    fork
+      write_at(REG_ABORT, abort_edge);
+      take_at(what, taken_edge + take_after, LIST_LEN - 1);
+      check_end(what, taken_edge + fall, result);
+      check_ports_quiet(what, taken_edge + take_after, taken_edge + fall + 20);
+    join
+    if (result == RESULT_COMPLETE)
+      check_register({what, ": CANDIDATES"}, REG_CANDIDATES, LIST_LEN);
+  endtask
+
+  task automatic test_send_abort();
+    send_abort_full("abort with both entries full, first taken at n + 2", 2);
+    send_abort_full("abort with both entries full, first taken at n + 6", 6);
+    send_abort_last("abort with the last candidate taken at n + 1", 1, 4, RESULT_ABORTED);
+    send_abort_last("abort with the last candidate taken at n", 0, 4, RESULT_ABORTED);
+    send_abort_last("abort in the last cycle of the list", -1, 3, RESULT_ABORTED);
+    send_abort_last("abort after the result", -2, 1, RESULT_COMPLETE);
+  endtask
+
   // MAIN
   string test_name;
 
@@ -386,13 +874,17 @@ module survivor_tb;
     failures = 0;
     checks = 0;
     end_checked = 1'b0;
+    search_start = 0;
     beats_taken = 0;
     beat_offered = 1'b0;
+    source_on = 1'b0;
+    hold_beat = -1;
+    resume_edge = 0;
     random_state = 32'h1357_9bdf;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "abort_end";
-    if (test_name != "abort_end")
+    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (4) @(negedge clk_fab);
@@ -400,11 +892,19 @@ module survivor_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (4) @(negedge clk_fab);
-    smp_valid = 1'b1;
+    source_on = 1'b1;
     write_register(REG_IRQ_ENABLE, IRQ_DONE);
 
-    test_transform_abort();
-    test_doppler_abort();
+    case (test_name)
+      "abort_code": test_code_abort();
+      "abort_load": test_load_abort();
+      "abort_pass": test_pass_abort();
+      "abort_send": test_send_abort();
+      default: begin
+        test_transform_abort();
+        test_doppler_abort();
+      end
+    endcase
 
     repeat (4) @(negedge clk_fab);
     $display("%0d checks, %0d failed, %0d clk_core cycles", checks, failures, core_cycles);

@@ -36,7 +36,8 @@ figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports, worst di
 0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same clone
 on the same database. The kit's extra DRC rules have not been run on the
 release 2.0 layout (see the open items). The commits after 8b950ab change
-documents, records and comments only, and no recipe, script or source.
+no RTL, constraint, flow script or layout recipe. They add a mutant proof,
+abort-timing bench runs and documents.
 **Release 2.0** is commit d59ee6f, which adds that run's record.
 
 ## Releases
@@ -122,10 +123,8 @@ die-area goal).
   `tests/bench/survivor_tb.sv` (`runs/rtl_bench.rst`). In the grid flag
   logic, a lost reset of `u_grid.saturated` cannot be seen at a port, and
   the `rounded[m][16]` term of a bin power clip is redundant.
-- The interface document fixes the end of an abort for an FFT step and the
-  Doppler pass only. An abort that meets the last write of a frame load or
-  of a code build, or candidate sending, ends up to two cycles later or when
-  the port is free.
+- The interface document gives no end timing for a search stopped by
+  `bist_en`, and no bench run checks it.
 - The timing models carry no OCV derate of their own
   (`doc/integration.rst`).
 - `scan_out` has no defined value outside test, because six chains end on
