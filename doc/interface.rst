@@ -90,13 +90,13 @@ in the buffer while the port entry is not taken. When the port entry is taken
 and a second candidate waits, that candidate is on the port from the same
 edge on, so ``cand_valid`` stays high.
 
-A search ends COMPLETE only once both entries are empty: busy falls, with
-CANDIDATES in place, no earlier than the second ``clk_core`` edge after the
-last candidate is taken. An abort during candidate sending drops the waiting
-candidate, which is never offered, and ends the search ABORTED once the
-candidate on ``cand_data`` has been taken. ``rst_core_n`` empties both
-entries, and ``cand_valid`` is low from the assertion of ``rst_core_n`` until
-the next candidate of a new search.
+A search ends COMPLETE only once both entries are empty. Busy falls, with
+CANDIDATES in place, at the third ``clk_core`` edge after the edge that takes
+the last candidate (edge t + 3 in section Command crossing). An abort during
+candidate sending drops the waiting candidate, which is never offered, and
+ends the search ABORTED once the candidate on ``cand_data`` has been taken.
+``rst_core_n`` empties both entries, and ``cand_valid`` is low from the
+assertion of ``rst_core_n`` until the next candidate of a new search.
 
 Registers
 ---------
@@ -281,8 +281,8 @@ edge n + 1. A candidate that is on ``cand_data`` after that edge must be taken
 first, so with ``cand_ready`` low the end waits on the receiver. The candidate
 waiting behind it in the output buffer is dropped at edge n + 2.
 
-A search stopped by ``bist_en`` takes the same path, but its timing is not
-stated here and no bench run checks it.
+A search stopped by ``bist_en`` takes the same path and ends at the same
+edges. Its edge n is given in section BIST bus.
 
 Resets
 ------
@@ -352,12 +352,31 @@ While ``bist_en`` is high, the engine's own memory enables are forced low one
 register stage before BIST_EN reaches a macro. A search that is running when
 ``bist_en`` rises ends BIST_ABORTED. A START that reaches the core while
 ``bist_en`` is high, or within two cycles after it falls, is accepted and
-ends at once BIST_ABORTED, so the configuration lock is always released and
-``irq`` raised. ``bist_en`` also clears ``code_valid``. The BIST data
-registers take no reset. The bus samples ``bist_en`` from the third
-``clk_core`` edge after ``rst_core_n`` rises, so with ``bist_en`` already high
-the first access it takes is the one sampled at the fourth edge; one sampled
-at the third edge is dropped.
+ends BIST_ABORTED without starting a step, so the configuration lock is
+always released and ``irq`` raised. ``bist_en`` also clears ``code_valid``.
+The BIST data registers take no reset. The bus samples ``bist_en`` from the
+third ``clk_core`` edge after ``rst_core_n`` rises, so with ``bist_en``
+already high the first access it takes is the one sampled at the fourth edge;
+one sampled at the third edge is dropped.
+
+``bist_en`` needs no synchronizer, and the core takes it at the ``clk_core``
+edge that samples it high at the pin. That edge is edge n of the abort table
+in section Command crossing, and the table gives the edge at which busy falls
+for a search stopped by ``bist_en`` in every phase, with the same rows. The
+stop is held until edge f + 2, where f is the first edge that samples
+``bist_en`` low again, so a pulse of one cycle is enough. Three points differ
+from an ABORT:
+
+* The macros take no engine access from edge n + 1 to edge f + 2. The last
+  write of a code build or of a frame load is therefore dropped when n is the
+  edge before it (a + 1025 or m + 1), but the end stays at a + 1030 or m + 7.
+* A START accepted at an edge a from n to f + 2 finds the stop in CHECK and
+  ends BIST_ABORTED at edge r, as the CHECK row gives. A START accepted at
+  edge f + 3 or later runs. Because a START written while STATUS.BIST_ACTIVE
+  reads 1 gets ERROR, this happens only when ``bist_en`` changes within a few
+  cycles of the START write.
+* When an ABORT and ``bist_en`` are taken at the same edge, the search ends
+  BIST_ABORTED. The one taken later does not change the result.
 
 Scan
 ----

@@ -843,6 +843,203 @@ module survivor_tb;
     send_abort_last("abort after the result", -2, 1, RESULT_COMPLETE);
   endtask
 
+  // TEST: SEARCH STOPPED BY BIST_EN
+  // bist_en needs no synchronizer, so the clk_core edge that samples it high
+  // is edge n. Pulses are kept short, so that STATUS.BIST_ACTIVE has fallen
+  // again when STATUS is read.
+
+  // bist_en is sampled high at the edges rise_edge to rise_edge + length - 1.
+  task automatic pulse_bist(input string what, input longint rise_edge, input int length);
+    @(negedge clk_core);
+    while (core_cycles < rise_edge - 1)
+      @(negedge clk_core);
+    if (core_cycles != rise_edge - 1) begin
+      fail($sformatf("%s: bist_en planned for edge %0d already past", what, rise_edge));
+      return;
+    end
+    bist_en = 1'b1;
+    repeat (length) @(negedge clk_core);
+    bist_en = 1'b0;
+  endtask
+
+  // First edge n at min_edge or later whose end, fall_offset edges after it, shows either error
+  function automatic bit plan_bist(input longint min_edge, input longint fall_offset, output longint rise_edge);
+    for (longint candidate = min_edge; candidate < min_edge + 200; candidate++) begin
+      if (end_shows(candidate + fall_offset)) begin
+        rise_edge = candidate;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // First clk_fab edge for a START whose end, at edge a + fall_offset or at
+  // edge r if that is later, shows either error. The START is planned a few
+  // clk_fab cycles ahead, because bist_en may have to rise before edge a.
+  function automatic bit plan_start(input longint fall_offset, output longint start_edge,
+                                    output longint accept_edge, output longint fall_edge);
+    longint accept;
+    longint fall;
+    for (longint candidate = fab_cycles + 6; candidate < fab_cycles + 400; candidate++) begin
+      accept = start_accepted(candidate);
+      fall = accept + fall_offset;
+      if (request_floor(accept) > fall)
+        fall = request_floor(accept);
+      if (clear_of_core(fab_time(candidate))
+          && (request_clear(accept) || request_floor(accept) + 2 < accept + fall_offset)
+          && end_shows(fall)) begin
+        start_edge = candidate;
+        accept_edge = accept;
+        fall_edge = fall;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // bist_en rises at edge a + rise_offset and stops the search. Every search
+  // here builds the code spectrum, because bist_en clears it.
+  task automatic start_bist(input string what, input longint rise_offset, input int length,
+                            input longint fall_offset);
+    longint start_edge;
+    longint accept_edge;
+    longint fall_edge;
+    configure(6'd5, 5'd1, 8'd160);
+    if (!plan_start(fall_offset, start_edge, accept_edge, fall_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    fork
+      write_at(REG_START, start_edge);
+      pulse_bist(what, accept_edge + rise_offset, length);
+      check_end(what, fall_edge, RESULT_BIST_ABORTED);
+      check_ports_quiet(what, 0, fall_edge + 20);
+    join
+  endtask
+
+  // The search runs on. It measures the code build, as test_code_abort does,
+  // and is stopped early in its first frame load.
+  task automatic start_after_bist(input string what, output longint build);
+    longint start_edge;
+    longint accept_edge;
+    longint fall_edge;
+    longint rise_edge;
+    configure(6'd5, 5'd1, 8'd160);
+    if (!plan_start(3, start_edge, accept_edge, fall_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    fork
+      write_at(REG_START, start_edge);
+      pulse_bist(what, accept_edge - 4, 1);
+    join
+    wait (core_cycles == fall_edge + 20);
+    check_value({what, ": irq while the search runs"}, irq, 1'b0);
+    wait (smp_ready === 1'b1);
+    build = core_cycles - accept_edge;
+    $display("%0d clk_core edges from the accepting edge to the first frame load", build);
+
+    if (!plan_bist(core_cycles + 3, 4, rise_edge)) begin
+      fail("no edge fits bist_en early in a frame load");
+      return;
+    end
+    fork
+      pulse_bist("bist_en early in a frame load", rise_edge, 2);
+      check_end("bist_en early in a frame load", rise_edge + 4, RESULT_BIST_ABORTED);
+    join
+  endtask
+
+  // The last beat of frame 0 is taken at edge m = n - after_beat.
+  task automatic load_bist(input string what, input int after_beat, input int fall);
+    longint rise_edge;
+    longint last_beat;
+    hold_beat = HOLD_BEAT;
+    resume_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    start_search(6'd5, 5'd1);
+    wait (beats_taken == HOLD_BEAT);
+    if (!plan_bist(core_cycles + BEATS_PER_FRAME - HOLD_BEAT + after_beat + 8, fall - after_beat, rise_edge)) begin
+      fail({what, ": no edge fits"});
+      return;
+    end
+    last_beat = rise_edge - after_beat;
+    resume_edge = last_beat - (BEATS_PER_FRAME - HOLD_BEAT);
+    fork
+      pulse_bist(what, rise_edge, 2);
+      check_end(what, last_beat + fall, RESULT_BIST_ABORTED);
+      check_ports_quiet(what, last_beat, last_beat + fall + 20);
+      begin
+        wait (beats_taken == BEATS_PER_FRAME);
+        check_value({what, ": edge of the last beat"}, core_cycles, last_beat);
+      end
+    join
+    check_value({what, ": beats taken"}, beats_taken, BEATS_PER_FRAME);
+    hold_beat = -1;
+  endtask
+
+  // With cand_ready low, one candidate waits on the port and one in the
+  // buffer. The first is taken at edge n + take_after, and the second must
+  // never be offered.
+  task automatic send_bist_full(input string what, input int take_after);
+    longint rise_edge;
+    cand_ready = 1'b0;
+    configure(6'd5, 5'd1, 8'd0);
+    write_register(REG_START, 32'h1);
+    wait (cand_valid === 1'b1);
+    repeat (10) @(negedge clk_core);
+    if (!plan_bist(core_cycles + 3, take_after + 3, rise_edge)) begin
+      fail({what, ": no edge fits"});
+      return;
+    end
+    fork
+      pulse_bist(what, rise_edge, 2);
+      take_at(what, rise_edge + take_after, 0);
+      check_end(what, rise_edge + take_after + 3, RESULT_BIST_ABORTED);
+      check_ports_quiet(what, rise_edge + take_after, rise_edge + take_after + 23);
+    join
+  endtask
+
+  // The last candidate is taken at edge t = n + take_after.
+  task automatic send_bist_last(input string what, input int take_after, input int fall, input logic [2:0] result);
+    longint rise_edge;
+    cand_ready = 1'b0;
+    configure(6'd5, 5'd1, 8'd0);
+    write_register(REG_START, 32'h1);
+    take_all_but_last(what);
+    repeat (4) @(negedge clk_core);
+    if (!plan_bist(core_cycles + 6, fall, rise_edge)) begin
+      fail({what, ": no edge fits"});
+      return;
+    end
+    fork
+      pulse_bist(what, rise_edge, 2);
+      take_at(what, rise_edge + take_after, LIST_LEN - 1);
+      check_end(what, rise_edge + fall, result);
+      check_ports_quiet(what, rise_edge + take_after, rise_edge + fall + 20);
+    join
+    if (result == RESULT_COMPLETE)
+      check_register({what, ": CANDIDATES"}, REG_CANDIDATES, LIST_LEN);
+  endtask
+
+  task automatic test_bist_stop();
+    longint build;
+
+    start_bist("START with bist_en rising at edge a", 0, 2, 3);
+    start_bist("START as bist_en falls", -1, 1, 3);
+    start_bist("START two edges after bist_en falls", -3, 1, 3);
+    start_after_bist("START three edges after bist_en falls", build);
+
+    start_bist("bist_en in the code transform", 5000, 2, 5004);
+    start_bist("bist_en in the last cycle of the code transform", build - 2, 2, build + 1);
+
+    load_bist("bist_en at the last beat of a frame", 0, 4);
+    load_bist("bist_en one edge after the last beat", 1, 7);
+    load_bist("bist_en in the last cycle of a frame load", 4, 7);
+
+    send_bist_full("bist_en with both entries full, first taken at n + 2", 2);
+    send_bist_last("bist_en in the last cycle of the list", -1, 3, RESULT_BIST_ABORTED);
+    send_bist_last("bist_en after the result", -2, 1, RESULT_COMPLETE);
+  endtask
+
   // MAIN
   string test_name;
 
@@ -884,7 +1081,7 @@ module survivor_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "abort_end";
-    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send"}))
+    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send", "abort_bist"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (4) @(negedge clk_fab);
@@ -900,6 +1097,7 @@ module survivor_tb;
       "abort_load": test_load_abort();
       "abort_pass": test_pass_abort();
       "abort_send": test_send_abort();
+      "abort_bist": test_bist_stop();
       default: begin
         test_transform_abort();
         test_doppler_abort();

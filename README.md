@@ -123,8 +123,6 @@ die-area goal).
   `tests/bench/survivor_tb.sv` (`runs/rtl_bench.rst`). In the grid flag
   logic, a lost reset of `u_grid.saturated` cannot be seen at a port, and
   the `rounded[m][16]` term of a bin power clip is redundant.
-- The interface document gives no end timing for a search stopped by
-  `bist_en`, and no bench run checks it.
 - The timing models carry no OCV derate of their own
   (`doc/integration.rst`).
 - `scan_out` has no defined value outside test, because six chains end on
