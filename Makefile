@@ -247,7 +247,8 @@ handoff-sdc-check:
 	grep -q "^HANDOFF SDC PASS" $(HANDOFF_CHECK_LOG)
 
 # The kit's extra DRC rules on a routed result, in a run of its own that
-# takes about an hour on this die (the release bars leave them out)
+# takes four to five hours on this die, most of it in the latch-up deck on
+# one core (the release bars leave them out)
 .PHONY: drc-extra
 drc-extra:
 	signoff run signoff/acq_engine_extra_drc.toml -D results=$(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VARIANT) \
