@@ -261,11 +261,12 @@ after edge a, and an ABORT can reach the core in it only when ``clk_fab``
 runs faster than half the ``clk_core`` frequency, which never happens at the
 nominal clocks.
 
-The code generation writes its last point pair at edge a + 1026, and a frame
-load writes its last beat to memory at edge m + 2. An abort stops neither the
-last write nor the done that follows it, so an abort taken from the edge
-before the last write up to the last cycle of the step ends at the fixed edge
-of the table.
+The code generation issues the write of its last point pair at edge a + 1026,
+and a frame load the write of its last beat at edge m + 2. A write issued at
+an edge reaches its macro at the next edge. An abort stops neither the last
+write nor the done that follows it, so an abort taken from the edge before
+the last write up to the last cycle of the step ends at the fixed edge of the
+table.
 
 At the ports, the last cycle of a code transform, or of a pass that a frame
 load follows, is the cycle two edges before ``smp_ready`` would rise. In the
@@ -367,9 +368,12 @@ stop is held until edge f + 2, where f is the first edge that samples
 ``bist_en`` low again, so a pulse of one cycle is enough. Three points differ
 from an ABORT:
 
-* The macros take no engine access from edge n + 1 to edge f + 2. The last
-  write of a code build or of a frame load is therefore dropped when n is the
-  edge before it (a + 1025 or m + 1), but the end stays at a + 1030 or m + 7.
+* The macros take no engine access from edge n + 1 to edge f + 2, so the
+  writes that the units issue at edges n and n + 1 are dropped, although an
+  ABORT taken at edge n lets them through. The last write of a code build
+  (issued at a + 1026) is lost when n is a + 1025 or a + 1026, and that of a
+  frame load (issued at m + 2) when n is m + 1 or m + 2. The end stays at
+  a + 1030 or m + 7.
 * A START accepted at an edge a from n to f + 2 finds the stop in CHECK and
   ends BIST_ABORTED at edge r, as the CHECK row gives. A START accepted at
   edge f + 3 or later runs. Because a START written while STATUS.BIST_ACTIVE

@@ -51,11 +51,12 @@ plusargs = ["+test=patterns", "+test=random +seed=1", "+test=random +seed=2", "+
 # timed at irq. abort_end runs clk_fab at 2.88 clk_core periods, which shows an
 # end one core cycle late. The other runs take clk_fab at 1.17 periods, at which
 # one search shows an end one core cycle early or late, and reach CHECK.
-# abort_bist stops searches by bist_en instead of an ABORT.
+# abort_bist stops searches by bist_en instead of an ABORT. abort_bist_meet
+# meets an ABORT with bist_en and reads back the writes that bist_en drops.
 [[extra_bench]]
 top = "survivor_tb"
 files = ["tests/bench/survivor_tb.sv"]
-plusargs = ["+test=abort_end", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send", "+test=abort_bist"]
+plusargs = ["+test=abort_end", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send", "+test=abort_bist", "+test=abort_bist_meet"]
 
 # STRUCTURE
 [[allow]]

@@ -19,6 +19,7 @@ module survivor_tb;
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] STATUS_ABORTED = 32'(RESULT_ABORTED) << 4;
   localparam logic [31:0] STATUS_FIELDS = 32'h7F;        // all but GRID_SATURATED
+  localparam logic [31:0] CARRIER_STEP = 32'h0060_0000;
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -233,6 +234,7 @@ module survivor_tb;
   int          hold_beat;
   longint      resume_edge;
   logic [31:0] random_state;
+  logic [31:0] first_frame [BEATS_PER_FRAME];   // beats of frame 0 of the search
 
   always @(negedge clk_core) begin
     if (beat_offered)
@@ -243,6 +245,8 @@ module survivor_tb;
     smp_data = random_state;
     smp_valid = source_on && !(beats_taken == hold_beat && core_cycles < resume_edge);
     beat_offered = smp_valid && smp_ready === 1'b1;
+    if (beat_offered && beats_taken < BEATS_PER_FRAME)
+      first_frame[beats_taken] = smp_data;
   end
 
   // AHB-LITE MASTER
@@ -277,7 +281,7 @@ module survivor_tb;
 
   task automatic configure(input logic [5:0] prn, input logic [4:0] periods, input logic [7:0] threshold_factor);
     write_register(REG_PRN, 32'(prn));
-    write_register(REG_CARRIER_STEP, 32'h0060_0000);
+    write_register(REG_CARRIER_STEP, CARRIER_STEP);
     write_register(REG_DOPPLER_BIN, 32'h3);
     write_register(REG_PERIODS, 32'(periods));
     write_register(REG_GRID_SHIFT, 32'd42);
@@ -1040,6 +1044,204 @@ module survivor_tb;
     send_bist_last("bist_en after the result", -2, 1, RESULT_COMPLETE);
   endtask
 
+  // TEST: ABORT AND BIST_EN TOGETHER
+  // The ABORT is taken at edge a + 1026 of a code build, where every stop from
+  // a + 1025 to a + 1027 ends at a + 1030, so only the result tells which stop
+  // counted.
+  task automatic abort_with_bist(input string what, input int bist_after, input logic [2:0] result);
+    longint start_edge;
+    longint abort_edge;
+    longint accept_edge;
+    longint fall_edge;
+    configure(6'd5, 5'd1, 8'd160);
+    if (!plan_start_abort(CODE_LAST_WRITE, CODE_LAST_WRITE + 4, start_edge, abort_edge, accept_edge, fall_edge)) begin
+      fail({what, ": no clk_fab edges fit"});
+      return;
+    end
+    fork
+      begin
+        write_at(REG_START, start_edge);
+        write_at(REG_ABORT, abort_edge);
+      end
+      pulse_bist(what, accept_edge + CODE_LAST_WRITE + bist_after, 2);
+      check_end(what, fall_edge, result);
+      check_ports_quiet(what, 0, fall_edge + 20);
+    join
+  endtask
+
+  // BIST ACCESS
+  // The bus is driven on the falling edge of clk_core. bist_en is raised one
+  // cycle before the first access and lowered once the last read is back.
+  task automatic bist_level(input bit level);
+    @(negedge clk_core);
+    bist_en = level;
+    @(negedge clk_core);
+  endtask
+
+  task automatic bist_write_word(input logic [3:0] select, input logic [9:0] address, input logic [31:0] data);
+    @(negedge clk_core);
+    bist_sel = select;
+    bist_addr = address;
+    bist_din = {32'h0, data};
+    bist_bm = '1;
+    bist_men = 1'b1;
+    bist_wen = 1'b1;
+    @(negedge clk_core);
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+  endtask
+
+  task automatic bist_read_word(input logic [3:0] select, input logic [9:0] address, output logic [63:0] data);
+    @(negedge clk_core);
+    bist_sel = select;
+    bist_addr = address;
+    bist_men = 1'b1;
+    bist_ren = 1'b1;
+    @(negedge clk_core);
+    bist_men = 1'b0;
+    bist_ren = 1'b0;
+    repeat (BIST_LATENCY) @(negedge clk_core);
+    data = bist_dout;
+  endtask
+
+  // FRAME MEMORY WORDS
+  // Point n of a frame is held in bank parity(n) at address n[10:1] and is
+  // read through port A of its bank.
+  function automatic logic [3:0] frame_port(input logic [10:0] point);
+    return {2'b00, ^point, 1'b0};
+  endfunction
+
+  function automatic logic [9:0] frame_address(input logic [10:0] point);
+    return point[10:1];
+  endfunction
+
+  // The upper half tells a pattern word from a code point.
+  function automatic logic [31:0] pattern_word(input logic [10:0] point);
+    return {16'h5a5a, 5'd0, point};
+  endfunction
+
+  // C/A code of PRN 5, G2 taps 1 and 9. A chip of 1 is the point (-1, 0).
+  function automatic logic [31:0] code_word(input int point);
+    logic [10:1] g1;
+    logic [10:1] g2;
+    bit          chip;
+    g1 = '1;
+    g2 = '1;
+    for (int k = 0; k <= point * 1023 / 2048; k++) begin
+      chip = g1[10] ^ g2[1] ^ g2[9];
+      g1 = {g1[9:1], g1[3] ^ g1[10]};
+      g2 = {g2[9:1], g2[2] ^ g2[3] ^ g2[6] ^ g2[8] ^ g2[9] ^ g2[10]};
+    end
+    return chip ? 32'h0000_ffff : 32'h0000_0001;
+  endfunction
+
+  function automatic int carrier_sine(input logic [5:0] index);
+    real value;
+    value = 31.0 * $sin(2.0 * 3.14159265358979 * real'(index) / 64.0);
+    return value < 0.0 ? -$rtoi(0.5 - value) : $rtoi(value + 0.5);
+  endfunction
+
+  // Point n of frame 0 after the wipe-off, from the beat that carried it
+  function automatic logic [31:0] sample_word(input int point, input logic [31:0] beat);
+    logic [31:0] phase;
+    int          sample_i;
+    int          sample_q;
+    int          sine;
+    int          cosine;
+    int          wiped_i;
+    int          wiped_q;
+    phase = 32'(point) * CARRIER_STEP;
+    sine = carrier_sine(phase[31:26]);
+    cosine = carrier_sine(phase[31:26] + 6'd16);
+    sample_i = int'($signed(beat[8 * (point % 4) +: 4]));
+    sample_q = int'($signed(beat[8 * (point % 4) + 4 +: 4]));
+    wiped_i = sample_i * cosine + sample_q * sine;
+    wiped_q = sample_q * cosine - sample_i * sine;
+    return {16'(wiped_q), 16'(wiped_i)};
+  endfunction
+
+  // TEST: DROPPED LAST WRITE OF A CODE BUILD
+  // A pattern is written by BIST over the last three point pairs, which the
+  // code build issues at edges a + 1024 to a + 1026. The pattern's bist_en
+  // clears the code spectrum, so the search always builds it. Pairs up to
+  // last_pair must hold code points after the stop, the later ones the pattern.
+  task automatic code_bist_write(input string what, input int rise_offset, input int last_pair);
+    longint      start_edge;
+    longint      accept_edge;
+    longint      fall_edge;
+    logic [63:0] word;
+
+    bist_level(1'b1);
+    for (int point = 2042; point < 2048; point++)
+      bist_write_word(frame_port(11'(point)), frame_address(11'(point)), pattern_word(11'(point)));
+    bist_level(1'b0);
+
+    configure(6'd5, 5'd1, 8'd160);
+    if (!plan_start(CODE_LAST_WRITE + 4, start_edge, accept_edge, fall_edge)) begin
+      fail({what, ": no clk_fab edge fits"});
+      return;
+    end
+    fork
+      write_at(REG_START, start_edge);
+      pulse_bist(what, accept_edge + rise_offset, 2);
+      check_end(what, fall_edge, RESULT_BIST_ABORTED);
+    join
+
+    bist_level(1'b1);
+    for (int point = 2042; point < 2048; point++) begin
+      bist_read_word(frame_port(11'(point)), frame_address(11'(point)), word);
+      check_value($sformatf("%s: point %0d", what, point), word,
+                  point / 2 <= last_pair ? code_word(point) : pattern_word(11'(point)));
+    end
+    bist_level(1'b0);
+  endtask
+
+  // TEST: DROPPED LAST WRITE OF A FRAME LOAD
+  // A pattern written by BIST before the search would not last, because
+  // bist_en clears the code spectrum and the code build rewrites every frame
+  // word. The words are set instead by a search stopped by an ABORT after its
+  // first frame load, which keeps the spectrum, so the next search loads its
+  // frame at once. Beats up to last_beat must hold that search's samples after
+  // the stop, and the later ones those of the search before.
+  task automatic load_bist_write(input string what, input int after_beat, input int last_beat);
+    logic [31:0] previous [BEATS_PER_FRAME];
+    logic [31:0] loaded;
+    logic [31:0] earlier;
+    logic [63:0] word;
+    int          beat;
+
+    load_abort({what, ", search before"}, 2, 7);
+    previous = first_frame;
+    load_bist(what, after_beat, 7);
+
+    bist_level(1'b1);
+    for (int point = 2036; point < 2048; point++) begin
+      beat = point / 4;
+      loaded = sample_word(point, first_frame[beat]);
+      earlier = sample_word(point, previous[beat]);
+      if (loaded == earlier)
+        fail($sformatf("%s: point %0d has the same word in both searches", what, point));
+      bist_read_word(frame_port(11'(point)), frame_address(11'(point)), word);
+      check_value($sformatf("%s: point %0d", what, point), word, beat <= last_beat ? loaded : earlier);
+    end
+    bist_level(1'b0);
+  endtask
+
+  task automatic test_bist_meet();
+    abort_with_bist("ABORT and bist_en at one edge", 0, RESULT_BIST_ABORTED);
+    abort_with_bist("bist_en one edge after the ABORT", 1, RESULT_ABORTED);
+    abort_with_bist("bist_en one edge before the ABORT", -1, RESULT_BIST_ABORTED);
+
+    // bist_en drops the writes issued at edges n and n + 1
+    code_bist_write("bist_en one edge before the last code write", CODE_LAST_WRITE - 1, 1021);
+    code_bist_write("bist_en at the last code write", CODE_LAST_WRITE, 1022);
+    code_bist_write("bist_en one edge after the last code write", CODE_LAST_WRITE + 1, 1023);
+
+    load_bist_write("bist_en one edge after the last beat", 1, 509);
+    load_bist_write("bist_en two edges after the last beat", 2, 510);
+    load_bist_write("bist_en three edges after the last beat", 3, 511);
+  endtask
+
   // MAIN
   string test_name;
 
@@ -1081,7 +1283,8 @@ module survivor_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "abort_end";
-    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send", "abort_bist"}))
+    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send", "abort_bist",
+                          "abort_bist_meet"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (4) @(negedge clk_fab);
@@ -1098,6 +1301,7 @@ module survivor_tb;
       "abort_pass": test_pass_abort();
       "abort_send": test_send_abort();
       "abort_bist": test_bist_stop();
+      "abort_bist_meet": test_bist_meet();
       default: begin
         test_transform_abort();
         test_doppler_abort();

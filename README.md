@@ -37,7 +37,8 @@ figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports, worst di
 on the same database. The kit's extra DRC rules have not been run on the
 release 2.0 layout (see the open items). The commits after 8b950ab change
 no RTL, constraint, flow script or layout recipe. They add a mutant proof,
-abort-timing bench runs and documents.
+abort-timing bench runs (one reads back the memory writes that `bist_en`
+drops) and documents.
 **Release 2.0** is commit d59ee6f, which adds that run's record.
 
 ## Releases
