@@ -150,8 +150,8 @@ chip's fill must cover the block's area on every layer, and the chip's
 density rules must be run over it. The kit's extra DRC rules take hours on
 this die and are run apart from sign-off. They found nothing on the 1.0
 layout and nothing on the release 1.1 layout, in all 862 rules
-(``runs/grid_flag_eco.rst``). They have not been run on the release 2.0
-layout. The chip's run of those rules must cover the block's area on the
+(``runs/grid_flag_eco.rst``), and nothing on the release 2.0 layout
+(``runs/extra_drc_2_0.rst``). The chip's run of those rules must cover the block's area on the
 merged layout.
 
 Antennas

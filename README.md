@@ -34,11 +34,12 @@ record: **SIGNOFF PASS** under `--release`, 30 checks passed, the record's
 16 figures equal. `make views`, `make view-check` (six models, 1,587
 figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports, worst difference
 0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same clone
-on the same database. The kit's extra DRC rules have not been run on the
-release 2.0 layout (see the open items). The commits after 8b950ab change
+on the same database. The kit's extra DRC rules (862 rules, `make
+drc-extra`) found no marker on a rebuild of that result whose recorded
+figures equal the release record (`runs/extra_drc_2_0.rst`). The commits after 8b950ab change
 no RTL, constraint, flow script or layout recipe. They add a mutant proof,
 abort-timing bench runs (one reads back the memory writes that `bist_en`
-drops) and documents.
+drops), records and documents.
 **Release 2.0** is commit d59ee6f, which adds that run's record.
 
 ## Releases
@@ -48,7 +49,7 @@ drops) and documents.
 | 1.0 | 2548f9b | clean-checkout `make signoff` at 1c90215, SIGNOFF PASS; `make release-check` at 2548f9b, PASS | first release, 106 MHz |
 | 1.1 (first cut, superseded) | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | as 1.1 below with the rdata[13] split alone; two pins stayed within 5% of their capacitance limit |
 | 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS; rebuilt bit for bit by `make release-1.1` (`runs/release_1_1_rebuild.rst`) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
-| 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules not run yet | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
+| 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on a rebuild of 8b950ab, 0 markers | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
 
 ## Targets
 
@@ -85,7 +86,7 @@ moved.
 | power | | 57.52 mW on the workload at typical (macros 23.84, clock 14.31; 1.1: 49.93, 21.06, 11.68) |
 | static IR drop | 3% a rail | 0.138% VDD, 0.117% VSS, fed from the chip grid's crossings (1.1: 0.103% and 0.100%) |
 | routing and antennas | no violation | 0 and 0 |
-| DRC and LVS | no violation | 0 markers (590 main rules), 0 opens, 0 shorts |
+| DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra`), 0 opens, 0 shorts |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -98,12 +99,8 @@ die-area goal).
 
 ## Open items
 
-- The kit's extra DRC rules (862 rules, `make drc-extra`) have not been run
-  on the release 2.0 layout. They take four to five hours on this die and
-  run apart from sign-off, since the release bars leave them out above
-  10,000 cells. They passed with no marker on the 1.0 and the 1.1 layouts
-  (`runs/grid_flag_eco.rst`). The density rules were not run: the block has
-  no metal fill, which the chip adds (`doc/integration.rst`).
+- The density rules were not run, because the block has no metal fill,
+  which the chip adds (`doc/integration.rst`).
 - Eleven of the 448 SRAM read capture flip-flops are not in front of their
   pins. At 8.333 ns the timing-driven global placer put a buffer on their
   read data nets, and `flow/register_sites.tcl` moves a capture flip-flop
