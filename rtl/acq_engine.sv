@@ -81,10 +81,10 @@ module acq_engine
   logic        core_busy;
   logic        core_alive;
   logic [2:0]  core_result;
-  logic [28:0] noise_sum;
-  logic [19:0] threshold;
-  logic [5:0]  candidates;
-  logic        grid_saturated;
+  logic [28:0] core_noise_sum;
+  logic [19:0] core_threshold;
+  logic [5:0]  core_candidates;
+  logic        core_grid_saturated;
 
   fab_regs u_fab_regs (
     .clk(clk_fab),
@@ -112,10 +112,10 @@ module acq_engine
     .cfg_grid_shift(cfg_grid_shift),
     .cfg_threshold_factor(cfg_threshold_factor),
     .core_result(core_result),
-    .core_noise_sum(noise_sum),
-    .core_threshold(threshold),
-    .core_candidates(candidates),
-    .core_grid_saturated(grid_saturated)
+    .core_noise_sum(core_noise_sum),
+    .core_threshold(core_threshold),
+    .core_candidates(core_candidates),
+    .core_grid_saturated(core_grid_saturated)
   );
 
   logic bist_active;
@@ -163,6 +163,10 @@ module acq_engine
   logic        list_start;
   logic        list_done;
   logic        list_busy;
+  logic [28:0] noise_sum;
+  logic [19:0] threshold;
+  logic [5:0]  candidates;
+  logic        grid_saturated;
 
   acq_sequencer u_sequencer (
     .clk(clk_core),
@@ -205,7 +209,15 @@ module acq_engine
     .grid_busy(grid_busy),
     .list_start(list_start),
     .list_done(list_done),
-    .list_busy(list_busy)
+    .list_busy(list_busy),
+    .list_noise_sum(noise_sum),
+    .list_threshold(threshold),
+    .list_candidates(candidates),
+    .grid_saturated(grid_saturated),
+    .result_noise_sum(core_noise_sum),
+    .result_threshold(core_threshold),
+    .result_candidates(core_candidates),
+    .result_saturated(core_grid_saturated)
   );
 
   // UNIT CLOCK GATES

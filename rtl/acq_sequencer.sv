@@ -42,7 +42,15 @@ module acq_sequencer
   input  logic        grid_busy,
   output logic        list_start,
   input  logic        list_done,
-  input  logic        list_busy
+  input  logic        list_busy,
+  input  logic [28:0] list_noise_sum,
+  input  logic [19:0] list_threshold,
+  input  logic [5:0]  list_candidates,
+  input  logic        grid_saturated,
+  output logic [28:0] result_noise_sum,
+  output logic [19:0] result_threshold,
+  output logic [5:0]  result_candidates,
+  output logic        result_saturated
 );
 
   typedef enum logic [2:0] {
@@ -125,7 +133,6 @@ module acq_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      result <= RESULT_LOST_TO_RESET;
       state <= FINISH;
       stopped_by_bist <= 1'b0;
       periods_left <= 5'd0;
@@ -234,14 +241,12 @@ module acq_sequencer
 
           LIST: begin
             if (list_done) begin
-              result <= RESULT_COMPLETE;
               state <= FINISH;
             end
           end
 
           ABORT: begin
             if (all_idle) begin
-              result <= stopped_by_bist ? RESULT_BIST_ABORTED : RESULT_ABORTED;
               state <= FINISH;
             end
           end
@@ -253,6 +258,35 @@ module acq_sequencer
           end
         endcase
       end
+    end
+  end
+
+  // RESULT
+  // The result registers take no reset, so that a reset of clk_core after the end cannot
+  // change them while clk_fab latches them. A search stopped by the reset keeps the
+  // LOST_TO_RESET written when it was accepted.
+  logic record_complete;
+  logic record_abort;
+
+  assign record_complete = (state == LIST) & list_done & ~stop;
+  assign record_abort = (state == ABORT) & all_idle;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      result <= RESULT_LOST_TO_RESET;
+    end else if (record_complete) begin
+      result <= RESULT_COMPLETE;
+    end else if (record_abort) begin
+      result <= stopped_by_bist ? RESULT_BIST_ABORTED : RESULT_ABORTED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_complete) begin
+      result_noise_sum <= list_noise_sum;
+      result_threshold <= list_threshold;
+      result_candidates <= list_candidates;
+      result_saturated <= grid_saturated;
     end
   end
 

@@ -55,7 +55,7 @@ module fab_regs
   logic        data_write;                // write in its data phase
   logic [3:0]  data_index;
   logic        busy_previous;
-  logic        result_ready;              // cycle after done or loss, result code latched
+  logic        result_ready;              // cycle after done or loss, results latched
   logic [2:0]  last_result;
   logic [1:0]  irq_status;                // LOST, DONE
   logic [1:0]  irq_enable;
@@ -111,14 +111,14 @@ module fab_regs
   logic lost;
   logic busy;
   logic search_running;
-  logic result_complete;
+  logic complete;
 
   assign done = busy_previous & ~core_busy;
   assign lost = request & ~core_busy & ~core_alive;
   assign search_running = request | core_busy;
-  assign result_complete = result_ready & (last_result == RESULT_COMPLETE);
+  assign complete = done & (core_result == RESULT_COMPLETE);
 
-  // Busy is held through the done cycle, so that STATUS never reads idle with the previous result
+  // Busy is held through the done cycle, so it falls at the edge that takes the results
   assign busy = search_running | busy_previous;
 
   // ADDRESS PHASE
@@ -194,8 +194,8 @@ module fab_regs
   end
 
   // RESULTS
-  // Only the result code is taken at the done. The other results follow a cycle later, from the
-  // latched code, so that every enable on core data comes from the synchronized busy alone.
+  // The core holds its results, without reset, from before its busy level falls until the next
+  // accepted start, so all five are taken at the done edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_previous <= 1'b0;
@@ -218,7 +218,7 @@ module fab_regs
       threshold <= 20'd0;
       candidates <= 6'd0;
       grid_saturated <= 1'b0;
-    end else if (result_complete) begin
+    end else if (complete) begin
       noise_sum <= core_noise_sum;
       threshold <= core_threshold;
       candidates <= core_candidates;

@@ -84,5 +84,5 @@ reason = "configuration locked from START until done and copied once, in the cyc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.result", "u_list.noise_sum", "u_list.product", "u_list.candidates", "u_grid.saturated"]
-reason = "core results held while busy is low, latched when the synchronized busy level falls"
+from = ["u_sequencer.result", "u_sequencer.result_noise_sum", "u_sequencer.result_threshold", "u_sequencer.result_candidates", "u_sequencer.result_saturated"]
+reason = "core results in registers without reset, written before the core's busy level falls and held until the next accepted start, so a core reset cannot change them; latched at the clk_fab edge whose synchronized busy level is low after being high"
