@@ -181,8 +181,9 @@ Clocks and resets
 -----------------
 
 ``clk_core`` runs at up to 120 MHz and ``clk_fab`` at up to 50 MHz, with no
-phase relation between them. Release 2.0 keeps the outline, the pins and
-their shapes of release 1.1, so it drops into the same slot, and its clock
+phase relation and in any ratio. Every crossing carries a level or held data,
+so neither clock has a lower limit. Release 2.0 keeps the outline, the pins
+and their shapes of release 1.1, so it drops into the same slot, and its clock
 insertion stays within 0.15 ns of release 1.1's at each corner.
 
 ``rst_core_n`` may be asserted at any time, asynchronously, and is released
@@ -198,9 +199,10 @@ after the release is served.
 
 Either domain may be reset alone. A reset of ``clk_core`` loses the running
 search, which is then reported as LOST_TO_RESET, and a START is refused until
-STATUS.CORE_RESET reads 0. A reset of ``clk_fab`` leaves the search running.
-The interface document (sections Resets and Command crossing) gives the
-details.
+STATUS.CORE_RESET reads 0. A search that has already ended is reported with
+its own result and values, even when the reset comes before the fab side has
+taken them. A reset of ``clk_fab`` leaves the search running. The interface
+document (sections Resets and Command crossing) gives the details.
 
 Port timing
 -----------

@@ -1,10 +1,12 @@
 acq_engine interface
 ====================
 
-The block has two clock domains. ``clk_core`` (120 MHz) runs the engine, the
-two streams and the BIST bus. ``clk_fab`` (50 MHz, asynchronous) runs the
-AHB-Lite slave, its registers and ``irq``. Every input is sampled and every
-output driven by a flip-flop at the block's edge.
+The block has two clock domains. ``clk_core`` runs the engine, the two
+streams and the BIST bus. ``clk_fab`` runs the AHB-Lite slave, its registers
+and ``irq``. ``clk_core`` runs at up to 120 MHz and ``clk_fab`` at up to
+50 MHz, with no phase relation and in any ratio. Every crossing carries a
+level or held data, so neither clock has a lower limit. Every input is
+sampled and every output driven by a flip-flop at the block's edge.
 
 Ports
 -----
@@ -12,7 +14,7 @@ Ports
 ================== ===== ====== ========= ================================================
 port               dir   width  clock     function
 ================== ===== ====== ========= ================================================
-clk_core           in    1                engine clock, 120 MHz
+clk_core           in    1                engine clock, up to 120 MHz
 rst_core_n         in    1                engine reset, active low, asserted asynchronously
 smp_valid          in    1      clk_core  sample beat valid
 smp_ready          out   1      clk_core  sample beat taken
@@ -20,7 +22,7 @@ smp_data           in    32     clk_core  four samples, oldest in bits 7:0
 cand_valid         out   1      clk_core  candidate valid
 cand_ready         in    1      clk_core  candidate taken
 cand_data          out   48     clk_core  candidate word
-clk_fab            in    1                AHB-Lite clock, 50 MHz
+clk_fab            in    1                AHB-Lite clock, up to 50 MHz
 rst_fab_n          in    1      clk_fab   AHB-Lite HRESETn, released in step with clk_fab
 ahb_hsel           in    1      clk_fab   slave select
 ahb_haddr          in    12     clk_fab   byte address
@@ -39,7 +41,7 @@ bist_en            in    1      clk_core  BIST mode
 bist_sel           in    4      clk_core  macro port select
 bist_addr          in    10     clk_core  BIST address
 bist_din           in    64     clk_core  BIST write data
-bist_bm            in    64     clk_core  BIST bit mask
+bist_bm            in    64     clk_core  BIST bit mask, 1 writes the bit
 bist_men           in    1      clk_core  BIST access enable
 bist_wen           in    1      clk_core  BIST write
 bist_ren           in    1      clk_core  BIST read
@@ -61,7 +63,7 @@ Sample stream
 
 ``smp_ready`` is high only while the engine loads a frame. A beat is taken
 in every cycle in which ``smp_valid`` and ``smp_ready`` are both high.
-``smp_ready`` may fall in the cycle after the last beat of a frame, and stays
+``smp_ready`` is low in the cycle after the last beat of a frame, and stays
 low while the frame is transformed. The stream has no frame marker. The
 engine takes exactly 2,048 beats per period, in frames of 512 beats, so the
 snapshot buffer must present the first beat of a period as the first beat
@@ -104,7 +106,8 @@ Registers
 Byte offsets on ``ahb_haddr``. Only 32-bit transfers (``ahb_hsize`` = 2) at
 word-aligned addresses are accepted; any other size or alignment gets an
 error response and changes nothing. Offsets not listed read 0 and ignore
-writes.
+writes. START, ABORT and unused bits read 0. A read or a START in the cycle
+after a write sees the written value.
 
 ======= ================ ====== ======================================================
 offset  name             access content
@@ -160,9 +163,16 @@ code result         meaning
 ==== ============== ======================================================
 
 NOISE_SUM, THRESHOLD, CANDIDATES and STATUS.GRID_SATURATED change only when
-a search ends COMPLETE. STATUS.GRID_SATURATED reads 0 after ``rst_fab_n``
-until then, and an aborted, BIST-aborted or lost search leaves it as it was.
-The clip rule is given in the specification, section Noncoherent grid.
+a search ends COMPLETE, at the edge at which LAST_RESULT changes. They read 0
+after ``rst_fab_n`` until then, and an aborted, BIST-aborted or lost search
+leaves them as they were. The clip rule is given in the specification,
+section Noncoherent grid.
+
+BIST_ACTIVE and CORE_RESET change at the second ``clk_fab`` edge after their
+``clk_core`` levels. The BIST level rises at edge n and falls at edge f + 3
+(section BIST bus). The reset level rises when ``rst_core_n`` is asserted and
+falls at the first ``clk_core`` edge, from the third after its release, that
+sees the request low.
 
 IRQ_STATUS and irq
 ~~~~~~~~~~~~~~~~~~
@@ -174,10 +184,11 @@ bit   name   set when
 1     LOST   a search ends LOST_TO_RESET (also sets DONE)
 ===== ====== ===========================================================
 
-Bits are cleared by writing 1. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set, registered one ``clk_fab`` cycle after the
-bit. IRQ_STATUS, NOISE_SUM, THRESHOLD and CANDIDATES are written one cycle
-after LAST_RESULT, so ``irq`` rises two ``clk_fab`` cycles after the done.
+Bits are cleared by writing 1. A set and a clear of the same bit at one edge
+leave it set. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is
+set, registered one ``clk_fab`` cycle after the bit. IRQ_STATUS is set at the
+edge after the one that writes LAST_RESULT, so ``irq`` rises two ``clk_fab``
+cycles after the done edge (section Command crossing).
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
@@ -209,14 +220,27 @@ through a two-flop synchronizer. The core accepts a request when it is idle,
 has seen the request low since its own reset or its last accepted request, and
 copies all six configuration registers in the cycle it accepts. It never reads
 them again during the search. It then raises its busy level, which crosses
-back through a two-flop synchronizer and clears the request. STATUS.BUSY is
-the OR of the request, the synchronized busy level and that level one
-``clk_fab`` cycle earlier, so it reads 1 from the cycle after the START write
-and falls one cycle after the done, when the result is already in place. The core drops busy only when the search has
-ended and it has seen the request low. The fab side takes a falling busy level
-as the search's done, latches the core's result code, NOISE_SUM, THRESHOLD
-and CANDIDATES (stable since before busy fell), sets IRQ_STATUS.DONE and
-unlocks the configuration.
+back through a two-flop synchronizer and clears the request. The core drops
+busy only when the search has ended and it has seen the request low.
+
+The core writes LOST_TO_RESET into its result code when it accepts the START.
+When the search ends, one ``clk_core`` edge or more before busy falls, it
+writes the search's own code and, for COMPLETE, copies NOISE_SUM, THRESHOLD,
+CANDIDATES and the grid flag. These registers have no reset and hold until
+the next accepted START, so a reset of ``clk_core`` cannot change them while
+the fab side takes them.
+
+The fab side takes a falling busy level as the search's done. Its done edge h
+is the third ``clk_fab`` edge after the ``clk_core`` edge at which busy falls.
+At edge h LAST_RESULT takes the result code, NOISE_SUM, THRESHOLD, CANDIDATES
+and STATUS.GRID_SATURATED take the copied values for COMPLETE, and
+STATUS.BUSY falls, which unlocks the configuration. IRQ_STATUS.DONE (with
+LOST for LOST_TO_RESET) is set at edge h + 1, and ``irq`` rises at edge h + 2.
+
+STATUS.BUSY is the OR of the request, the synchronized busy level and that
+level one ``clk_fab`` cycle earlier. It reads 1 from the cycle after the START
+write up to edge h, so a STATUS read whose address phase begins at edge h or
+later returns BUSY 0 together with the finished search's result and flag.
 
 ABORT sets an abort level that crosses the same way and is cleared at done.
 The core stops the running step, leaves the memories idle, and ends the
@@ -243,7 +267,7 @@ the next step.
 ============================================================ ==================
 phase or condition                                           busy falls at edge
 ============================================================ ==================
-CHECK (n = a)                                                r
+CHECK (n at or before a)                                     r
 code generation, n = a + 1025 to a + 1027                    a + 1030
 frame load, n = m + 1 to m + 4                               m + 7
 last cycle of an FFT step or of the candidate list           n + 3
@@ -257,9 +281,8 @@ Busy never falls before edge r, whatever the table gives, because the core
 drops busy only once it has seen the request low, and the request falls at
 the third ``clk_fab`` edge after edge a. This holds back only an abort that
 reaches the core within a few cycles of the START. CHECK is the one cycle
-after edge a, and an ABORT can reach the core in it only when ``clk_fab``
-runs faster than half the ``clk_core`` frequency, which never happens at the
-nominal clocks.
+after edge a, and an ABORT can reach the core in it, or before edge a, only
+when ``clk_fab`` runs faster than half the ``clk_core`` frequency.
 
 The code generation issues the write of its last point pair at edge a + 1026,
 and a frame load the write of its last beat at edge m + 2. A write issued at
@@ -295,20 +318,36 @@ third edge on. In reset ``smp_ready`` and ``cand_valid`` are low, the BIST bus
 takes no access, and ``code_valid`` is cleared. ``rst_fab_n`` is the AHB-Lite
 HRESETn and is taken directly by the ``clk_fab`` registers. A transfer whose
 address phase is in the first ``clk_fab`` cycle after ``rst_fab_n`` rises is
-served normally.
+served normally. After both resets together, LAST_RESULT reads NONE, or the
+result that a reset of ``clk_core`` alone reports for the search that was
+running.
 
 Reset of clk_core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The running search is lost. The core's busy level falls at once and its
-result code resets to LOST_TO_RESET, so the fab side reports the search done
-with LOST_TO_RESET and sets IRQ_STATUS.LOST. While the core is in reset, and
-until it has seen the request low afterwards, STATUS.CORE_RESET is 1 and a
-START gets ERROR. A request that was waiting when the reset came is dropped by
-the fab side, which then reports LOST_TO_RESET in the same way. A START
-written just before ``rst_core_n`` is therefore never taken as a new start
-after the release. The first START accepted after a core reset is the first
-one written after STATUS.CORE_RESET reads 0.
+A running search is lost. The core's busy level falls at once, and at the
+done edge h the fab side takes the LOST_TO_RESET that the core wrote when it
+accepted the START, and sets IRQ_STATUS.LOST. A search has ended, and is no
+longer lost, once the core has written its result, which is one ``clk_core``
+edge or more before busy falls (edge t + 2 for COMPLETE, where edge t takes
+the last candidate):
+
+====================================== ==========================================
+``rst_core_n`` asserted                search reported
+====================================== ==========================================
+before the core writes the result      LOST_TO_RESET, with NOISE_SUM, THRESHOLD,
+                                       CANDIDATES and STATUS.GRID_SATURATED
+                                       unchanged
+from then to edge h                    its own result with all its values
+after edge h                           already reported, nothing changes
+====================================== ==========================================
+
+While the core is in reset, and until it has seen the request low afterwards,
+STATUS.CORE_RESET is 1 and a START gets ERROR. A request that was waiting when
+the reset came is dropped by the fab side, which then reports LOST_TO_RESET in
+the same way. A START written just before ``rst_core_n`` is therefore never
+taken as a new start after the release. The first START accepted after a core
+reset is the first one written after STATUS.CORE_RESET reads 0.
 
 Reset of clk_fab alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -316,9 +355,15 @@ Reset of clk_fab alone
 A running search goes on with its copied configuration. The synchronizers
 that carry the core's busy, reset and BIST levels into ``clk_fab`` have no
 reset, so STATUS.BUSY stays 1 across the reset and a START in the first cycle
-after it gets ERROR. When the search ends, its done is reported as usual.
-IRQ_STATUS and IRQ_ENABLE are cleared by the reset, so ``irq`` stays low until
-software enables it again.
+after it gets ERROR. IRQ_STATUS and IRQ_ENABLE are cleared by the reset, so
+``irq`` stays low until software enables it again.
+
+When the search ends, its done is reported as usual, unless ``rst_fab_n`` is
+low at any time from the ``clk_fab`` edge before its done edge h to edge h.
+The search is then not reported, and LAST_RESULT reads NONE. A START is
+dropped when ``rst_fab_n`` is asserted before the first ``clk_core`` edge
+after the ``clk_fab`` edge that ends its address phase. Otherwise it runs and
+is reported as usual.
 
 BIST bus
 --------
@@ -341,6 +386,8 @@ access (``bist_men`` with ``bist_wen``, ``bist_ren`` or both) sampled at
 ``clk_core`` edge ``n`` reaches the macro at edge ``n + 2``. Read data of the
 selected port appear on ``bist_dout`` after edge ``n + 5`` and stay until the
 next read; 32-bit ports return their word in bits 31:0 with bits 63:32 zero.
+A read of select 9 to 15 leaves ``bist_dout`` unchanged. An access that both
+writes and reads returns the word as the write leaves it in the macro.
 
 The macros forbid any access in the cycle before and after a change of
 BIST_EN. The bus therefore drops an access unless ``bist_en`` is high at the

@@ -193,8 +193,9 @@ output exponent.
 
 The stored spectrum is valid only once a build has completed. The flag
 ``code_valid`` is cleared by ``rst_core_n``, by ``bist_en``, by ``scan_mode``
-and at the start of a build, and set at its end. A search builds the spectrum
-when its PRN differs from the stored PRN or ``code_valid`` is clear.
+and at the start of a build, and set at its end. An ABORT taken in the last
+cycle of the code transform leaves ``code_valid`` set. A search builds the
+spectrum when its PRN differs from the stored PRN or ``code_valid`` is clear.
 
 Multiply pass
 ~~~~~~~~~~~~~
