@@ -236,6 +236,8 @@ At edge h LAST_RESULT takes the result code, NOISE_SUM, THRESHOLD, CANDIDATES
 and STATUS.GRID_SATURATED take the copied values for COMPLETE, and
 STATUS.BUSY falls, which unlocks the configuration. IRQ_STATUS.DONE (with
 LOST for LOST_TO_RESET) is set at edge h + 1, and ``irq`` rises at edge h + 2.
+A read of IRQ_STATUS returns the value that its next edge writes, so a read
+whose address phase begins at edge h already shows DONE.
 
 STATUS.BUSY is the OR of the request, the synchronized busy level and that
 level one ``clk_fab`` cycle earlier. It reads 1 from the cycle after the START

@@ -58,6 +58,16 @@ top = "survivor_tb"
 files = ["tests/bench/survivor_tb.sv"]
 plusargs = ["+test=abort_end", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send", "+test=abort_bist", "+test=abort_bist_meet"]
 
+# RESULT CROSSING BENCH
+# The five results taken by clk_fab at the done edge h, read just before and
+# after it, and rst_core_n swept from edge t + 0.5 to h + 30 ns at the end of
+# a search that clips. first_idle reads STATUS every clk_fab cycle up to the
+# first BUSY 0 word, after a clean search and after a clipping one.
+[[extra_bench]]
+top = "result_crossing_tb"
+files = ["tb/sample_source.sv", "tests/bench/result_crossing_tb.sv"]
+plusargs = ["+test=reset_lost", "+test=reset_fall", "+test=reset_done", "+test=reset_late", "+test=first_idle"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
