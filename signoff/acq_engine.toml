@@ -53,10 +53,12 @@ plusargs = ["+test=patterns", "+test=random +seed=1", "+test=random +seed=2", "+
 # one search shows an end one core cycle early or late, and reach CHECK.
 # abort_bist stops searches by bist_en instead of an ABORT. abort_bist_meet
 # meets an ABORT with bist_en and reads back the writes that bist_en drops.
+# abort_early takes clk_fab at 50 MHz, which shows an end one core cycle early,
+# and asserts rst_core_n on either side of the edge that records ABORTED.
 [[extra_bench]]
 top = "survivor_tb"
 files = ["tests/bench/survivor_tb.sv"]
-plusargs = ["+test=abort_end", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send", "+test=abort_bist", "+test=abort_bist_meet"]
+plusargs = ["+test=abort_end", "+test=abort_early", "+test=abort_code", "+test=abort_load", "+test=abort_pass", "+test=abort_send", "+test=abort_bist", "+test=abort_bist_meet"]
 
 # RESULT CROSSING BENCH
 # The five results taken by clk_fab at the done edge h, read just before and

@@ -17,6 +17,8 @@ module survivor_tb;
   localparam logic [11:0] REG_CANDIDATES = 12'h038;
 
   localparam logic [31:0] IRQ_DONE = 32'h1;
+  localparam logic [31:0] IRQ_LOST = 32'h2;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
   localparam logic [31:0] STATUS_ABORTED = 32'(RESULT_ABORTED) << 4;
   localparam logic [31:0] STATUS_FIELDS = 32'h7F;        // all but GRID_SATURATED
   localparam logic [31:0] CARRIER_STEP = 32'h0060_0000;
@@ -53,6 +55,13 @@ module survivor_tb;
   // 2.88 periods most offsets show one of the two at best. An ABORT can also
   // reach the core in CHECK only with clk_fab faster than half clk_core.
   localparam real FAST_FAB_TO_CORE_PERIOD = 1.17;
+
+  // The test abort_early runs clk_fab at the design's 50 MHz, 2.4 clk_core
+  // periods. At 2.88 periods the clk_fab edge before the expected fall of busy
+  // lies in the clk_core cycle before it only if the ABORT's edge comes less
+  // than 2 ns after a clk_core edge, and EDGE_MARGIN leaves no such phase, so an
+  // early end cannot show there. At 2.4 periods it shows for most phases.
+  localparam real NOMINAL_FAB_TO_CORE_PERIOD = 2.4;
 
   // PORTS
   logic        clk_core;
@@ -103,9 +112,12 @@ module survivor_tb;
     core_period_ns = 8.333;
     if ($value$plusargs("period_ns=%f", core_period_ns))
       $display("clk_core period %0.3f ns", core_period_ns);
-    fab_period_ns = FAB_TO_CORE_PERIOD * core_period_ns;
-    if ($value$plusargs("test=%s", clock_test) && clock_test != "abort_end")
-      fab_period_ns = FAST_FAB_TO_CORE_PERIOD * core_period_ns;
+    void'($value$plusargs("test=%s", clock_test));
+    case (clock_test)
+      "", "abort_end": fab_period_ns = FAB_TO_CORE_PERIOD * core_period_ns;
+      "abort_early": fab_period_ns = NOMINAL_FAB_TO_CORE_PERIOD * core_period_ns;
+      default: fab_period_ns = FAST_FAB_TO_CORE_PERIOD * core_period_ns;
+    endcase
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
@@ -300,12 +312,16 @@ module survivor_tb;
   // and the core's busy level must fall at the sixth clk_core edge after it.
   // The write is held back until a clk_fab edge falls well inside the clk_core
   // cycle that follows, so that a search ending one cycle late is sampled one
-  // clk_fab cycle late and raises irq late. Edges closer than EDGE_MARGIN are
-  // avoided, because their order would decide the count.
-  function automatic bit phase_fits(input realtime address_end);
+  // clk_fab cycle late and raises irq late. With early set, the clk_fab edge
+  // before that one must fall well inside the cycle that precedes the fall
+  // instead, so that a search ending one cycle early raises irq one clk_fab
+  // cycle early. Edges closer than EDGE_MARGIN are avoided, because their order
+  // would decide the count.
+  function automatic bit phase_fits(input realtime address_end, input bit early);
     realtime core_after;
     realtime idle_edge;
     realtime fab_after;
+    realtime fab_before;
     core_after = core_edge;
     while (core_after <= address_end)
       core_after = core_after + core_step;
@@ -313,10 +329,12 @@ module survivor_tb;
     fab_after = address_end;
     while (fab_after <= idle_edge)
       fab_after = fab_after + fab_period_ns;
-    return core_after - address_end >= EDGE_MARGIN
-           && address_end - (core_after - core_step) >= EDGE_MARGIN
-           && fab_after - idle_edge >= EDGE_MARGIN
-           && idle_edge + core_step - fab_after >= EDGE_MARGIN;
+    fab_before = fab_after - fab_period_ns;
+    if (core_after - address_end < EDGE_MARGIN || address_end - (core_after - core_step) < EDGE_MARGIN)
+      return 1'b0;
+    if (early)
+      return idle_edge - fab_before >= EDGE_MARGIN && fab_before - (idle_edge - core_step) >= EDGE_MARGIN;
+    return fab_after - idle_edge >= EDGE_MARGIN && idle_edge + core_step - fab_after >= EDGE_MARGIN;
   endfunction
 
   task automatic check_abort_end(input string what);
@@ -329,11 +347,11 @@ module survivor_tb;
     end_checked = 1'b1;
   endtask
 
-  task automatic timed_abort(input string what);
+  task automatic timed_abort(input string what, input bit early);
     int tries;
     tries = 0;
     @(negedge clk_fab);
-    while (!phase_fits($realtime + fab_period_ns / 2.0)) begin
+    while (!phase_fits($realtime + fab_period_ns / 2.0, early)) begin
       tries++;
       if (tries > 10) begin
         fail("no clk_fab cycle fits the timed ABORT");
@@ -371,13 +389,13 @@ module survivor_tb;
   // TEST: ABORT IN A TRANSFORM
   // The code spectrum build starts with 1,024 cycles of code generation, so
   // the transform of the code is running 5,000 cycles after START.
-  task automatic test_transform_abort();
+  task automatic test_transform_abort(input string what, input bit early);
     longint started;
     start_search(6'd5, 5'd1);
     started = core_cycles;
     wait (core_cycles >= started + 5000);
-    timed_abort("abort in the code transform");
-    check_value("beats taken before the ABORT in the code transform", beats_taken, 0);
+    timed_abort(what, early);
+    check_value({"beats taken before the ", what}, beats_taken, 0);
   endtask
 
   // TEST: ABORT IN THE DOPPLER PASS
@@ -401,7 +419,7 @@ module survivor_tb;
     wait (smp_ready === 1'b0);
     wait (core_cycles >= last_beat + gap - HALF_PASS_CYCLES);
     check_value("smp_ready before the ABORT in the Doppler pass", smp_ready, 1'b0);
-    timed_abort("abort in the Doppler pass");
+    timed_abort("abort in the Doppler pass", 1'b0);
     check_value("beats taken before the ABORT in the Doppler pass", beats_taken, 2 * BEATS_PER_PERIOD);
   endtask
 
@@ -1242,6 +1260,56 @@ module survivor_tb;
     load_bist_write("bist_en three edges after the last beat", 3, 511);
   endtask
 
+  // TEST: CORE RESET AFTER AN ABORT
+  // In the code transform the core writes ABORTED at edge n + 3, one edge
+  // before busy falls. A write at another edge does not move irq, so
+  // rst_core_n is asserted half a cycle after edge n + after instead, and the
+  // search must be reported LOST_TO_RESET for after 2 and ABORTED for after 3.
+  task automatic reset_after_abort(input string what, input int after, input logic [2:0] result);
+    longint      started;
+    longint      abort_edge;
+    longint      taken_edge;
+    logic [31:0] status;
+
+    start_search(6'd5, 5'd1);
+    started = core_cycles;
+    wait (core_cycles >= started + 5000);
+    abort_edge = fab_cycles + 2;
+    while (!clear_of_core(fab_time(abort_edge)))
+      abort_edge++;
+    taken_edge = abort_taken(abort_edge);
+    check_value({what, ": irq before the ABORT"}, irq, 1'b0);
+    fork
+      write_at(REG_ABORT, abort_edge);
+      begin
+        wait (core_cycles == taken_edge + after);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+      end
+    join
+
+    repeat (IDLE_TO_IRQ_EDGES + 1) @(posedge clk_fab);
+    @(negedge clk_fab);
+    check_value({what, ": irq after the reset"}, irq, 1'b1);
+    ahb_transfer(1'b0, REG_STATUS, 32'h0, status);
+    check_value({what, ": STATUS in reset"}, status & STATUS_FIELDS, STATUS_CORE_RESET | 32'(result) << 4);
+    check_register({what, ": IRQ_STATUS"}, REG_IRQ_STATUS,
+                   result == RESULT_LOST_TO_RESET ? IRQ_DONE | IRQ_LOST : IRQ_DONE);
+    write_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_LOST);
+
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_fab);
+    check_register({what, ": STATUS after the release"}, REG_STATUS, 32'(result) << 4);
+    check_value({what, ": irq after clear"}, irq, 1'b0);
+  endtask
+
+  task automatic test_early_abort();
+    test_transform_abort("abort in the code transform with clk_fab at 50 MHz", 1'b1);
+    reset_after_abort("rst_core_n after edge n + 2 of an ABORT", 2, RESULT_LOST_TO_RESET);
+    reset_after_abort("rst_core_n after edge n + 3 of an ABORT", 3, RESULT_ABORTED);
+  endtask
+
   // MAIN
   string test_name;
 
@@ -1283,8 +1351,8 @@ module survivor_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "abort_end";
-    if (!(test_name inside {"abort_end", "abort_code", "abort_load", "abort_pass", "abort_send", "abort_bist",
-                          "abort_bist_meet"}))
+    if (!(test_name inside {"abort_end", "abort_early", "abort_code", "abort_load", "abort_pass", "abort_send",
+                          "abort_bist", "abort_bist_meet"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (4) @(negedge clk_fab);
@@ -1296,6 +1364,7 @@ module survivor_tb;
     write_register(REG_IRQ_ENABLE, IRQ_DONE);
 
     case (test_name)
+      "abort_early": test_early_abort();
       "abort_code": test_code_abort();
       "abort_load": test_load_abort();
       "abort_pass": test_pass_abort();
@@ -1303,7 +1372,7 @@ module survivor_tb;
       "abort_bist": test_bist_stop();
       "abort_bist_meet": test_bist_meet();
       default: begin
-        test_transform_abort();
+        test_transform_abort("abort in the code transform", 1'b0);
         test_doppler_abort();
       end
     endcase
