@@ -102,12 +102,13 @@ set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 set upsized {}
 set buffered 0
 foreach pin_name [lsort -unique $pins] {
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
-    puts "ECO no instance for $pin_name, left as it is"
-    continue
+  # The report gives the timer's names, without the database's escapes
+  # (rdata[33] for rdata\[33\]), so the pin is found through the timer.
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "ECO no pin $pin_name in the design"
   }
-  set iterm [$inst findITerm [file tail $pin_name]]
+  set iterm [sta::sta_to_db_pin $pin]
   set driver [net_driver [$iterm getNet]]
   if {$driver eq "NULL"} continue
   set driver_inst [$driver getInst]
