@@ -354,3 +354,43 @@ flip-flops are not beside their pins::
   pins (-0.437 ns on the release 1.1 layout at this period), and
   ``cand_data`` +0.960 ns.
 - Hold at fast is the ECO's target, +0.040 ns.
+
+Release 2.1
+-----------
+
+The same script on the release 2.1 result, the ECO result of the
+clean-checkout run at ``11c4345``, with that run's extraction. The two worst
+setup paths are again SRAM reads of ``u_frame_ram1`` whose capture
+flip-flops are not beside their pins::
+
+    SETUP 1 slack +0.204 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[31]
+      to     u_frame_ram1/a_rdata[31]$_DFF_P_/D
+      cells  2, nets 2, wire 667.0 um routed (175.6 fF extracted)
+    SETUP 2 slack +0.272 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[26]
+      to     u_frame_ram1/a_rdata[26]$_DFF_P_/D
+    SETUP 3 slack +0.349 ns, setup at clk_core
+      from   u_list/sorted_power[0][5]$_SDFF_PN0_/Q
+      to     u_list/entry_power[66]$_DFF_P_/D
+      cells  19, nets 19, wire 2166.6 um routed (438.8 fF extracted)
+    UNIT u_grid slack +0.592 ns, setup at clk_core
+      from   u_doppler/power_delay[0]$_DFFE_PN0P_/Q
+      to     u_grid/bank1_din[8]$_DFF_PN0_/D
+    UNIT u_fab_regs slack +4.304 ns, max delay from clk_core to clk_fab
+    HOLD slack +0.041 ns, hold at clk_core
+      from   u_sequencer/code_valid$_DFFE_PN0P_/Q
+      to     u_bist_bus/bist_active$_DFF_PN0_/SCD
+
+- ``flow/register_sites.tcl`` placed 435 of the 448 capture flip-flops in
+  front of their pins (437 in release 2.0). The other 13 sit behind a buffer
+  that the timing-driven placer put on their nets.
+- The insertion loop keeps +0.349 ns (+0.670 ns in release 2.0). The list's
+  cluster is the placer's own and moved with the new registers.
+- The worst path into the result registers of ``fab_regs`` is the
+  ``clk_core`` to ``clk_fab`` bound of 8.333 ns, met by +4.304 ns from
+  ``u_sequencer/result[2]`` through the COMPLETE enable.
+- The worst port path is ``bist_en`` into the BIST bus at +0.630 ns, and
+  ``cand_ready`` keeps +1.118 ns into the output buffer's entries (sign-off's
+  own slack table at slow).
+- Hold at fast is the ECO's target, +0.041 ns.

@@ -6,8 +6,8 @@ using a radix-2 FFT correlator with block floating point, a 4-point FFT across
 frames for 250 Hz bins, a noncoherent grid and a sorted list of the strongest
 cells, which leave on a candidate stream to the tracking channels. It is one
 flat block on IHP SG13G2 with seven SRAM macros, configured over AHB-Lite.
-Release 2.0 runs `clk_core` at 120 MHz (8.333 ns) in the slot of release 1.1,
-with the same outline and pins.
+Releases 2.0 and 2.1 run `clk_core` at 120 MHz (8.333 ns) in the slot of
+release 1.1, with the same outline and pins.
 
 ![routed layout, Metal5 and the grid left out](runs/routed.png)
 
@@ -22,25 +22,37 @@ and the list stands as one cluster under the grid pair
 (`runs/floorplan_2_0.rst`). Release 1.1's grid flag is part of the RTL now,
 and the 1.x releases are rebuilt from their own commits.
 
-`make signoff` from a clean clone at commit 8b950ab (eight threads, empty
-build folder, 1 h 54 min) gave **SIGNOFF PASS** at 8.333 ns: 29 checks
+Release 2.1 mends how the `clk_fab` side takes a search's results. The core
+now holds the result code, NOISE_SUM, THRESHOLD, CANDIDATES and the grid
+flag in registers without reset, from the edge that records the end until
+the next START, and the fab side takes all five at the edge at which
+STATUS.BUSY falls. In release 2.0 a reset of `clk_core` just after a search
+ended could give COMPLETE with CANDIDATES 0 and GRID_SATURATED 0, and the
+first idle STATUS word showed the previous search's flag
+(`runs/result_crossing.rst`). The layout was run again from the mended RTL
+with the floorplan and flow of release 2.0.
+
+`make signoff` from a clean clone at commit 11c4345 (eight threads, empty
+build folder, 1 h 44 min) gave **SIGNOFF PASS** at 8.333 ns: 29 checks
 passed at the slow, typical and fast corners in both modes, with `--record`
 in that run. The project's own scripts passed in the same run (four-state
 check on the RTL and on the final netlist, floorplan and pin check, chain
 check, scan flush, spare report, electrical margin, clock check, feed
-points). In the same clone `make release-check`
-applied the release bars to that result and compared its figures with the
-record: **SIGNOFF PASS** under `--release`, 30 checks passed, the record's
-16 figures equal. `make views`, `make view-check` (six models, 1,587
-figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports, worst difference
-0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same clone
-on the same database. The kit's extra DRC rules (862 rules, `make
-drc-extra`) found no marker on a rebuild of that result whose recorded
-figures equal the release record (`runs/extra_drc_2_0.rst`). The commits after 8b950ab change
-no RTL, constraint, flow script or layout recipe. They add a mutant proof,
-abort-timing bench runs (one reads back the memory writes that `bist_en`
-drops), records and documents.
-**Release 2.0** is commit d59ee6f, which adds that run's record.
+points). In the same clone `make release-check` applied the release bars
+to that result and compared its figures with the record: **SIGNOFF PASS**
+under `--release`, 30 checks passed, the record's 16 figures equal.
+`make views`, `make view-check` (six models, 1,587 figures each) and `make
+handoff-sdc-check` (4,770 figures on 398 ports, worst difference 0.000 ps,
+`runs/handoff_sdc_check.csv`) passed in the same clone on the same
+database. The kit's extra DRC rules (862 rules, `make drc-extra`) run on
+the ECO result of the first layout run of the mended RTL, at 3a3ad0a,
+whose routed base equals that of 11c4345 and whose ECO result differs only
+by the upsize of one register and the nets routed again around it
+(`runs/result_crossing.rst`); that run had not ended when these figures
+were written. The commits after 11c4345 change no
+RTL, constraint, flow script or layout recipe. They add the run's record,
+the layout picture, records and documents.
+**Release 2.1** is commit 28618a2, which adds that run's record.
 
 ## Releases
 
@@ -50,43 +62,43 @@ drops), records and documents.
 | 1.1 (first cut, superseded) | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | as 1.1 below with the rdata[13] split alone; two pins stayed within 5% of their capacitance limit |
 | 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS; rebuilt bit for bit by `make release-1.1` (`runs/release_1_1_rebuild.rst`) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 | 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on a rebuild of 8b950ab, 0 markers | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
+| 2.1 | 28618a2 | clean-checkout `make signoff` at 11c4345, SIGNOFF PASS at 8.333 ns; `make release-check` at 28618a2 in the same clone, PASS (30 checks, the record's 16 figures equal) | results held in the core without reset and taken by `clk_fab` at one edge, with BUSY; the ECO stage finds register pins by the timer's names |
 
 ## Targets
 
-The measured column is release 2.0, from the clean-checkout `make signoff`
-at 8b950ab (`runs/signoff.csv`) and the own checks of that run. Release
-1.1's figure (clean-checkout run at f84c0a9, 9.433 ns) follows where it
-moved.
+The measured column is release 2.1, from the clean-checkout `make signoff`
+at 11c4345 (`runs/signoff.csv`) and the own checks of that run. Release
+2.0's figure (clean-checkout run at 8b950ab) follows where it moved.
 
 | target | specification | measured |
 |---|---|---|
-| throughput | at most 125,000 cycles a pass | 115,568 (bench `+test=workload`; 1.1: 115,561) |
-| bit-exact results | against the reference model | 14 of 14 bench items, 20 of 20 gate-level; extra benches 7 of 7 runs |
-| setup at slow, 1.08 V, 125 C | 8.333 ns, 0.28 ns uncertainty, 5% OCV | +0.306 ns func, +15.607 ns shift (1.1: +0.663 at 9.433 ns, -0.437 at 8.333 ns; +17.474) |
-| setup at typical and fast | | +1.738 and +2.340 ns func (1.1: +2.198 and +3.043) |
-| hold | 50 ps uncertainty | +0.040 ns fast, +0.091 typical, +0.178 slow (func); shift +0.040, +0.091, +0.178 (1.1: +0.041, +0.062, +0.085; shift +0.041, +0.084, +0.171) |
-| slack by class at slow | | SRAM read +0.306, port +0.650 (`cand_ready` +0.943), loop +0.670, `u_grid` +0.724 ns (1.1 at 8.333 ns: +0.588, -0.437, +0.033, +0.707) |
+| throughput | at most 125,000 cycles a pass | 115,568 (bench `+test=workload`) |
+| bit-exact results | against the reference model | 14 of 14 bench items, 20 of 20 gate-level; extra benches 19 of 19 runs |
+| setup at slow, 1.08 V, 125 C | 8.333 ns, 0.28 ns uncertainty, 5% OCV | +0.204 ns func, +16.792 ns shift (2.0: +0.306, +15.607) |
+| setup at typical and fast | | +1.700 and +2.292 ns func (2.0: +1.738 and +2.340) |
+| hold | 50 ps uncertainty | +0.041 ns fast, +0.083 typical, +0.148 slow (func); shift +0.041, +0.083, +0.148 (2.0: +0.040, +0.091, +0.178 in both modes) |
+| slack by class at slow | | SRAM read +0.204, loop +0.349, `u_grid` +0.592, port +0.630 (`bist_en`; `cand_ready` +1.118) ns (2.0: +0.306, +0.670, +0.724, +0.650, +0.943) |
 | ECO timing against sign-off | | within 1 ps at slow and fast on the same database |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.484 of 0.595 ns (1.1: 0.538); worst capacitance 282.4 of 300 fF (1.1: 280.7) |
-| electrical margin | no pin within 5% of its capacitance or slew limit at slow | met: worst capacitance 94.1%, worst slew 81.2% of the limit (1.1: 93.6% and 90.4%) |
-| SRAM clock advance | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 1.013 ns and 0.443 ns (1.1: 0.913 and 0.390) |
-| register arrival spread | at most 0.5 ns at slow | 0.318 ns slow, 0.134 ns fast (1.1: 0.477 and 0.179) |
-| clock insertion (mean register arrival, clock check) | within 0.15 ns of 1.1 | 2.154 ns slow (+0.087), 0.959 ns fast (+0.043) |
-| clock insertion (sign-off) | | 2.212 ns slow, 1.403 typical, 0.957 fast on `clk_core` (1.1: 2.121, 1.346, 0.916) |
-| port registers against the mean arrival | no early branch | -0.183 to +0.080 ns at slow, 309 registers; port skew 0.178 ns (1.1: 0.193) |
-| clock skew, clock slew | within sign-off's bars | 0.317 ns (1.1: 0.472), 106.8 ps at typical (1.1: 89.5) |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.532 of 0.595 ns (2.0: 0.484); worst capacitance 276.9 of 300 fF (2.0: 282.4) |
+| electrical margin | no pin within 5% of its capacitance or slew limit at slow | met: worst capacitance 92.3%, worst slew 89.3% of the limit (2.0: 94.1% and 81.2%) |
+| SRAM clock advance | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.988 ns and 0.432 ns (2.0: 1.013 and 0.443) |
+| register arrival spread | at most 0.5 ns at slow | 0.320 ns slow, 0.137 ns fast (2.0: 0.318 and 0.134) |
+| clock insertion (mean register arrival, clock check) | within 0.15 ns of 1.1 | 2.183 ns slow (+0.116), 0.973 ns fast (+0.057) (2.0: +0.087, +0.043) |
+| clock insertion (sign-off) | | 2.241 ns slow, 1.421 typical, 0.970 fast on `clk_core` (2.0: 2.212, 1.403, 0.957) |
+| port registers against the mean arrival | no early branch | -0.190 to +0.070 ns at slow, 305 registers; port skew 0.186 ns (2.0: 0.178) |
+| clock skew, clock slew | within sign-off's bars | 0.319 ns (2.0: 0.317), 77.6 ps at typical (2.0: 106.8) |
 | pins and outline | those of release 1.1 | 410 signal pins equal to release 1.1's, 3659.52 x 1220.94 um, 4,468,054 um2 |
-| cells | about 31,000 planned, 62,000 ceiling | 35,855 synthesized, 33,079 logic cells, 45,012 placed (1.1: 35,369, 32,654, 44,268) |
-| utilization | 53% at first synthesis | 56.4% (1.1: 56.1%) |
-| scan | full scan, 7 + 1 chains | 3,886 flip-flops in chains of 529 to 530 and 178, flush passes (1.1: 3,837) |
-| spare cells | every register within 150 um of a cluster | 70 clusters, farthest register 139.7 um (1.1: 143.7) |
-| decoupling | | 29,899 decap cells, 1,000 pF |
+| cells | about 31,000 planned, 62,000 ceiling | 35,988 synthesized, 33,204 logic cells, 45,132 placed (2.0: 35,855, 33,079, 45,012) |
+| utilization | 53% at first synthesis | 56.5% (2.0: 56.4%) |
+| scan | full scan, 7 + 1 chains | 3,942 flip-flops in chains of 537 to 538 and 178, flush passes (2.0: 3,886) |
+| spare cells | every register within 150 um of a cluster | 71 clusters, farthest register 137.4 um (2.0: 70, 139.7) |
+| decoupling | | 29,883 decap cells, 1,000 pF |
 | coverage | 90% lines and branches | 98.3% lines, 97.2% branches (98.2% and 97.1% by the locked bench alone) |
-| mutants | at least 85%, 70% control | 27 of 30, 18 of 20 control |
-| power | | 57.52 mW on the workload at typical (macros 23.84, clock 14.31; 1.1: 49.93, 21.06, 11.68) |
-| static IR drop | 3% a rail | 0.138% VDD, 0.117% VSS, fed from the chip grid's crossings (1.1: 0.103% and 0.100%) |
+| mutants | at least 85%, 70% control | 27 of 30, 19 of 20 control |
+| power | | 57.95 mW on the workload at typical (macros 23.84, clock 14.40; 2.0: 57.52, 23.84, 14.31) |
+| static IR drop | 3% a rail | 0.112% VDD, 0.134% VSS, fed from the chip grid's crossings (2.0: 0.138% and 0.117%) |
 | routing and antennas | no violation | 0 and 0 |
-| DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra`), 0 opens, 0 shorts |
+| DRC and LVS | no violation | 0 markers (590 main rules; the 862 extra rules of `make drc-extra` on the first run's result, see above), 0 opens, 0 shorts |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -101,26 +113,29 @@ die-area goal).
 
 - The density rules were not run, because the block has no metal fill,
   which the chip adds (`doc/integration.rst`).
-- Eleven of the 448 SRAM read capture flip-flops are not in front of their
-  pins. At 8.333 ns the timing-driven global placer put a buffer on their
-  read data nets, and `flow/register_sites.tcl` moves a capture flip-flop
-  only when it is its net's one load. They give the worst setup path,
-  +0.306 ns on `u_frame_ram1/A_DOUT[31]`, where every capture flip-flop in
-  front of its pin keeps at least +0.628 ns (`runs/worst_paths.rst`).
+- Thirteen of the 448 SRAM read capture flip-flops are not in front of
+  their pins. At 8.333 ns the timing-driven global placer put a buffer on
+  their read data nets, and `flow/register_sites.tcl` moves a capture
+  flip-flop only when it is its net's one load. They give the two worst
+  setup paths, +0.204 and +0.272 ns on `u_frame_ram1/A_DOUT[31]` and
+  `A_DOUT[26]` (`runs/worst_paths.rst`).
 - No block has a placement region. Regions for the candidate buffer and the
   list stopped the global placer (GPL-0304), as regions for the AHB-Lite
   slave and the front end did in release 1.0, so the buffer is moved beside
   its pins after global placement and the list's cluster is the placer's own
   (`runs/floorplan_2_0.rst`).
 - Survivors of the mutant draw: the three mutants of release 1.0 with proofs
-  in `tests/mutants/`, the FFT exponent written at every inverse edge,
+  in `tests/mutants/` and the FFT exponent written at every inverse edge,
   proved unable to change what the Doppler unit reads
-  (`fft_exponent_inverse`), and a control mutant of the release 2.0 RTL,
-  `u_fft.done` stuck at 0 in the logic of `u_fft.stage`
-  (`rtl/fft_engine.sv` line 97), proved equivalent (`fft_done_stage`). The Doppler abort mutant is now caught by
-  `tests/bench/survivor_tb.sv` (`runs/rtl_bench.rst`). In the grid flag
-  logic, a lost reset of `u_grid.saturated` cannot be seen at a port, and
-  the `rounded[m][16]` term of a bin power clip is redundant.
+  (`fft_exponent_inverse`). The draw of release 2.0 also left `u_fft.done`
+  stuck at 0 in the logic of `u_fft.stage` (`rtl/fft_engine.sv` line 97),
+  proved equivalent (`fft_done_stage`), and the draw of release 2.1
+  replaced it with `u_sequencer.all_idle` stuck at 1, which the
+  `survivor_tb` run `abort_early` catches (`runs/rtl_bench.rst`). A lost
+  reset of `u_grid.saturated` cannot be seen at a port, because the flag is
+  cleared when a search starts and reaches `clk_fab` only through the
+  core's result registers at a COMPLETE end. The `rounded[m][16]` term of a
+  bin power clip is redundant.
 - The timing models carry no OCV derate of their own
   (`doc/integration.rst`).
 - `scan_out` has no defined value outside test, because six chains end on
@@ -139,8 +154,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's checks, the four-state check in Icarus, the mutant
 proofs (`tests/mutants/prove.sh`), `signoff run --only
-lock,design,bench,coverage,mutants` (the locked testbench and the two extra
-benches in `tests/bench/`), the flow through placement with the constraint,
+lock,design,bench,coverage,mutants` (the locked testbench and the three
+extra benches in `tests/bench/`), the flow through placement with the constraint,
 floorplan, pin and scan chain checks, and `signoff run --early` on the placed
 database.
 
@@ -186,7 +201,7 @@ RTL with `XCHECK_NETLIST=path/6_final.v`), `make mutant-proofs`,
 | `rtl/` | SystemVerilog, one module per file, top `acq_engine` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and its checks |
-| `tests/cases/` | generated test cases and their generator, the decap deck; `tests/bench/` extra benches of the candidate stream and of abort timing; `tests/xcheck/`, `tests/scan/` own benches; `tests/mutants/` proofs of surviving mutants |
+| `tests/cases/` | generated test cases and their generator, the decap deck; `tests/bench/` extra benches of the candidate stream, of abort timing and of the results crossing; `tests/xcheck/`, `tests/scan/` own benches; `tests/mutants/` proofs of surviving mutants |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the ORFS configuration, its Tcl hooks, the release 1.1 pin list, the ECO stage and the view writers |
 | `scripts/` | own checks, generators and the feed-point writer |
