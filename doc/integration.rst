@@ -151,9 +151,11 @@ chip's fill must cover the block's area on every layer, and the chip's
 density rules must be run over it. The kit's extra DRC rules take hours on
 this die and are run apart from sign-off. They found nothing on the 1.0
 layout and nothing on the release 1.1 layout, in all 862 rules
-(``runs/grid_flag_eco.rst``), and nothing on the release 2.0 layout
-(``runs/extra_drc_2_0.rst``). The chip's run of those rules must cover the block's area on the
-merged layout.
+(``runs/grid_flag_eco.rst``), nothing on the release 2.0 layout
+(``runs/extra_drc_2_0.rst``), and nothing on the first layout of the release
+2.1 RTL, which differs from the release 2.1 layout by one resized register
+and its nets (``runs/result_crossing.rst``). The chip's run of those rules
+must cover the block's area on the merged layout.
 
 Antennas
 --------

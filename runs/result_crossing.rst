@@ -148,3 +148,22 @@ Not checked
   interface document states it, and the bench does not check it.
 - The kit's extra DRC rules ran on the first run's result, not on the
   release result (below).
+
+Extra DRC rules
+---------------
+
+``make drc-extra VARIANT=eco NUM_CORES=4`` started on the ECO result of the
+first run at ``3a3ad0a`` as soon as its GDS was written, while the rest of
+that run went on. Its routed base is the release's, and its ECO result lacks
+the upsize of ``u_corr_ram0/rdata[33]`` and the nets that the release's ECO
+routed again around it, so it stands for the release result everywhere
+else.
+No deck found a marker::
+
+    PASS  drc          3 of 3 items passed, 14027 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The tool ran 862 rules. Extra 0 took 2 h and the latch-up deck (extra 4)
+3 h 47 min, each on one core. The rules were not run again on the release
+result itself.

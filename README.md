@@ -44,12 +44,12 @@ under `--release`, 30 checks passed, the record's 16 figures equal.
 `make views`, `make view-check` (six models, 1,587 figures each) and `make
 handoff-sdc-check` (4,770 figures on 398 ports, worst difference 0.000 ps,
 `runs/handoff_sdc_check.csv`) passed in the same clone on the same
-database. The kit's extra DRC rules (862 rules, `make drc-extra`) run on
-the ECO result of the first layout run of the mended RTL, at 3a3ad0a,
-whose routed base equals that of 11c4345 and whose ECO result differs only
-by the upsize of one register and the nets routed again around it
-(`runs/result_crossing.rst`); that run had not ended when these figures
-were written. The commits after 11c4345 change no
+database. The kit's extra DRC rules (862 rules, `make drc-extra`, 3 h 54
+min) found no marker on the ECO result of the first layout run of the
+mended RTL, at 3a3ad0a. Its routed base equals that of 11c4345, and its ECO
+result differs only by the upsize of one register and the nets routed again
+around it, so they were not run on the release result itself
+(`runs/result_crossing.rst`). The commits after 11c4345 change no
 RTL, constraint, flow script or layout recipe. They add the run's record,
 the layout picture, records and documents.
 **Release 2.1** is commit 28618a2, which adds that run's record.
@@ -98,7 +98,7 @@ at 11c4345 (`runs/signoff.csv`) and the own checks of that run. Release
 | power | | 57.95 mW on the workload at typical (macros 23.84, clock 14.40; 2.0: 57.52, 23.84, 14.31) |
 | static IR drop | 3% a rail | 0.112% VDD, 0.134% VSS, fed from the chip grid's crossings (2.0: 0.138% and 0.117%) |
 | routing and antennas | no violation | 0 and 0 |
-| DRC and LVS | no violation | 0 markers (590 main rules; the 862 extra rules of `make drc-extra` on the first run's result, see above), 0 opens, 0 shorts |
+| DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra` on the first run's result, see above), 0 opens, 0 shorts |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -112,7 +112,9 @@ die-area goal).
 ## Open items
 
 - The density rules were not run, because the block has no metal fill,
-  which the chip adds (`doc/integration.rst`).
+  which the chip adds (`doc/integration.rst`). The kit's extra rules ran on
+  the first result of the mended RTL, which lacks the release's upsize of
+  one register, and not on the release result.
 - Thirteen of the 448 SRAM read capture flip-flops are not in front of
   their pins. At 8.333 ns the timing-driven global placer put a buffer on
   their read data nets, and `flow/register_sites.tcl` moves a capture
