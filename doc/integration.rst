@@ -340,7 +340,8 @@ Scan is full, with eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
   every macro is held idle, so shifting never accesses a memory.
 - Both clocks shift at 25 MHz, as the ``shift`` SDC constrains them.
 - The outputs carry shift data while shifting. After ``scan_en`` falls, both
-  domains must be reset before the block is used again.
+  domains must be reset before the block is used again, with ``rst_fab_n``
+  held as the interface document (section Resets) requires.
 
 The shift models give the block's shift timing to the chip. It can also be
 checked flat with the block's netlist, its SPEF and the ``shift`` SDC of the

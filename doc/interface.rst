@@ -318,11 +318,14 @@ synchronizer in ``clk_core``. The engine leaves reset at the second rising
 ``clk_core`` edge after ``rst_core_n`` rises; inputs are sampled from the
 third edge on. In reset ``smp_ready`` and ``cand_valid`` are low, the BIST bus
 takes no access, and ``code_valid`` is cleared. ``rst_fab_n`` is the AHB-Lite
-HRESETn and is taken directly by the ``clk_fab`` registers. A transfer whose
-address phase is in the first ``clk_fab`` cycle after ``rst_fab_n`` rises is
-served normally. After both resets together, LAST_RESULT reads NONE, or the
-result that a reset of ``clk_core`` alone reports for the search that was
-running.
+HRESETn and is taken directly by the ``clk_fab`` registers. At power-up and
+after scan, ``rst_fab_n`` must be low across at least two rising edges of
+``clk_fab``, so that both stages of each synchronizer from ``clk_core``,
+which have no reset, hold the core's levels when it is released. A transfer
+whose address phase is in the first ``clk_fab`` cycle after ``rst_fab_n``
+rises is served normally. After both resets together, LAST_RESULT reads NONE,
+or the result that a reset of ``clk_core`` alone reports for the search that
+was running.
 
 Reset of clk_core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
