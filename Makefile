@@ -254,6 +254,25 @@ drc-extra:
 	signoff run signoff/acq_engine_extra_drc.toml -D results=$(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VARIANT) \
 	  --only drc --out build/signoff/drc_extra_$(VARIANT) -j $(NUM_CORES)
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck counts a diode or driver that only a higher metal
+# joins, and neither it nor sign-off's check sees the metal and gates inside
+# the SRAMs through their abstracts. A copy of the deck made at run time
+# counts each diode or driver only from the metal that joins it, on the whole
+# GDS with the macros' own layout. About 20 minutes at six threads.
+ANTENNA_DIR = build/antenna_$(VARIANT)
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FLOW_DIR)/results/ihp-sg13g2/acq_engine/$(VARIANT)/6_final.gds \
+	  -rd topcell=acq_engine -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(NUM_CORES) > $(ANTENNA_DIR)/antenna.log 2>&1
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/antenna.lyrdb
+
 # Routed picture, reports/.../6_routed.png of the variant
 picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=6_routed_picture
@@ -309,6 +328,7 @@ signoff: finish
 	$(MAKE) electrical-margin FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || echo "electrical margin" >> $(OWN_FAILED)
 	$(MAKE) clock-check FLOW_DIR=$(FLOW_DIR) VARIANT=eco || echo "clock check" >> $(OWN_FAILED)
 	$(MAKE) supply-sources FLOW_DIR=$(FLOW_DIR) || echo "feed points" >> $(OWN_FAILED)
+	$(MAKE) antenna-strict FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) VARIANT=eco || echo "strict antenna check" >> $(OWN_FAILED)
 	signoff run signoff/acq_engine.toml -D results=$(ECO_RESULTS) --out build/signoff/acq_engine -j $(NUM_CORES) $(SIGNOFF_ARGS) \
 	  || echo "signoff run" >> $(OWN_FAILED)
 	if test -s $(OWN_FAILED); then echo "FAILED:"; cat $(OWN_FAILED); exit 1; fi

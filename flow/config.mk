@@ -105,6 +105,9 @@ export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
+# A diode stands beside every macro input and every gate that a macro drives
+# (macro_diodes.tcl). One on the same net within this reach counts.
+export MACRO_DIODE_REACH_UM = 50
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/global_route.tcl
 

@@ -198,6 +198,11 @@ puts "ECO [dict size $endpoints] endpoints under the hold target, $hold_cells de
 repair_timing -hold -hold_margin $hold_target -verbose
 report_hold "after repair"
 
+# DIODES AT THE MACROS
+# A buffer that the repair put on a macro net leaves its gate without one.
+source $::env(HOOKS_DIR)/macro_diodes.tcl
+place_macro_diodes
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 set changed {}
 foreach inst [$block getInsts] {

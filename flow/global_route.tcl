@@ -4,9 +4,14 @@ if {![grt::have_routes]} {
 
   # ROUTING LAYERS
   # Signals on Metal2 to Metal5 with Metal2 and Metal3 kept clear for pin
-  # access. The SRAM LEFs carry antenna areas, so the stock repair after the
-  # route covers the nets into and out of the macros.
+  # access.
   source $::env(HOOKS_DIR)/route_layers.tcl
+
+  # DIODES AT THE MACROS
+  source $::env(HOOKS_DIR)/macro_diodes.tcl
+  place_macro_diodes
+  global_connect
+  detailed_placement
 
 } else {
 

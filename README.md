@@ -97,7 +97,7 @@ at 11c4345 (`runs/signoff.csv`) and the own checks of that run. Release
 | mutants | at least 85%, 70% control | 27 of 30, 19 of 20 control |
 | power | | 57.95 mW on the workload at typical (macros 23.84, clock 14.40; 2.0: 57.52, 23.84, 14.31) |
 | static IR drop | 3% a rail | 0.112% VDD, 0.134% VSS, fed from the chip grid's crossings (2.0: 0.138% and 0.117%) |
-| routing and antennas | no violation | 0 and 0 |
+| routing and antennas | no violation | 0 and 0 by sign-off; the strict antenna deck finds 3 SRAM input nets (`runs/antenna_strict.rst`) |
 | DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra` on the first run's result, see above), 0 opens, 0 shorts |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -111,6 +111,13 @@ die-area goal).
 
 ## Open items
 
+- The layout of release 2.1 breaks the antenna rule on three SRAM input
+  nets, which a strict copy of the kit's antenna deck (`make
+  antenna-strict`) finds with the macros' own metal and gates, and which
+  sign-off's check does not see (`runs/antenna_strict.rst`). The flow now
+  puts a diode beside every SRAM input and every gate that an SRAM drives,
+  and `make signoff` runs the strict check, but no layout has been routed
+  with the diodes yet, so release 2.1 stays the last signed-off layout.
 - The density rules were not run, because the block has no metal fill,
   which the chip adds (`doc/integration.rst`). The kit's extra rules ran on
   the first result of the mended RTL, which lacks the release's upsize of
@@ -189,7 +196,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make finish`
 `make picture`, `make worst-paths VARIANT=eco` (worst paths of a routed
 result, `runs/worst_paths.rst`), `make period-gap` (endpoints by class at the
 current period, `runs/period_gap.rst`), `make electrical-margin`,
-`make spare-report`, `make drc-extra VARIANT=...` (the kit's extra DRC
+`make spare-report`, `make antenna-strict VARIANT=...` (strict antenna deck, about 20 minutes), `make drc-extra VARIANT=...` (the kit's extra DRC
 rules, four to five hours), `make compare-rc COMPARE_SPEF=...`,
 `make decap-capacitance`, `make cases` (regenerates `tests/cases/` from the
 model), `make model-check`, `make xcheck` (on a routed netlist instead of the
