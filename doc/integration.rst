@@ -57,15 +57,15 @@ scan inputs are checked in either mode, so both sets have the same arcs.
 They agree within 0.3 ps except at ``rst_core_n``, which in the shift mode
 bypasses the synchronizer and reaches every ``clk_core`` register directly.
 Its setup figure against ``clk_core`` is then much larger. The table gives
-it as read from the release 2.1 models of the clean run at 11c4345, with
-release 2.0's figure in parentheses.
+it as read from the release 2.2 models of the fresh-checkout run at 95203b4,
+with release 2.1's figure in parentheses.
 
 ================= ===================== =====================
 corner            func                  shift
 ================= ===================== =====================
-slow_1p08V_125C   -1.114 ns (-1.004)    2.107 ns (2.171)
-typ_1p20V_25C     -0.781 ns (-0.719)    1.140 ns (1.225)
-fast_1p32V_m40C   -0.594 ns (-0.558)    0.614 ns (0.668)
+slow_1p08V_125C   -1.123 ns (-1.114)    2.019 ns (2.107)
+typ_1p20V_25C     -0.787 ns (-0.781)    1.089 ns (1.140)
+fast_1p32V_m40C   -0.598 ns (-0.594)    0.572 ns (0.614)
 ================= ===================== =====================
 
 Every figure is taken at the block's own pins. Setup and hold of an input
@@ -95,26 +95,27 @@ Clock insertion
 
 The figures are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the clock pins, printed by ``make view-check`` on
-the release 2.1 result, whose database is that of the clean-checkout
-``make signoff`` at commit 11c4345. The last column is the largest share that
+the release 2.2 result, whose database is that of the fresh-checkout
+``make signoff`` at commit 95203b4. The last column is the largest share that
 the block's own 5% derate adds to an input's setup or hold figure. The
-maximum on ``clk_core`` was 2.023, 1.309 and 0.919 ns in release 1.1 and
-2.045, 1.336 and 0.938 ns in release 2.0, so a chip tree balanced against
-either stays within 51 ps of this block.
+maximum on ``clk_core`` was 2.023, 1.309 and 0.919 ns in release 1.1,
+2.045, 1.336 and 0.938 ns in release 2.0 and 2.074, 1.357 and 0.954 ns in
+release 2.1, so a chip tree balanced against any of them stays within 58 ps
+of this block.
 
 =========== ================= ================ ================ ================
 clock       corner            insertion min    insertion max    derate share
 =========== ================= ================ ================ ================
-clk_core    slow_1p08V_125C   0.854 ns         2.074 ns         199 ps
-clk_core    typ_1p20V_25C     0.575 ns         1.357 ns         123 ps
-clk_core    fast_1p32V_m40C   0.416 ns         0.954 ns         81 ps
-clk_fab     slow_1p08V_125C   0.756 ns         0.791 ns         330 ps
-clk_fab     typ_1p20V_25C     0.516 ns         0.547 ns         196 ps
-clk_fab     fast_1p32V_m40C   0.374 ns         0.404 ns         122 ps
+clk_core    slow_1p08V_125C   0.850 ns         2.081 ns         189 ps
+clk_core    typ_1p20V_25C     0.573 ns         1.362 ns         118 ps
+clk_core    fast_1p32V_m40C   0.416 ns         0.959 ns         78 ps
+clk_fab     slow_1p08V_125C   0.749 ns         0.786 ns         338 ps
+clk_fab     typ_1p20V_25C     0.511 ns         0.542 ns         201 ps
+clk_fab     fast_1p32V_m40C   0.370 ns         0.399 ns         125 ps
 =========== ================= ================ ================ ================
 
 The shift models give the same insertion. Their largest derate share on
-``clk_core`` is that of ``rst_core_n``, 281, 174 and 114 ps at slow, typical
+``clk_core`` is that of ``rst_core_n``, 277, 175 and 113 ps at slow, typical
 and fast.
 
 The minimum on ``clk_core`` is that of the SRAM clock pins, which the tree
@@ -176,16 +177,23 @@ area, so a long chip wire to an input must be protected at the chip. Outputs
 carry their driver's diffusion. The LEF gives no metal area. The block's own
 wire from a pin to its port buffer or register is short, since those cells
 are placed beside their pins, but the chip's check does not see it. The
-block's own nets passed the flow's antenna check. Nets that cross its edge
-can be judged only at the chip, and the chip's check must run on the merged
-layout with the kit's antenna deck.
+block's own nets passed the flow's antenna check.
+
+The SRAM abstracts carry no antenna figures either, so every SRAM input and
+every gate that an SRAM output drives has an ``sg13g2_antennanp`` beside it.
+A copy of the kit's antenna deck that counts a diode or driver only from the
+metal that joins it (``make antenna-strict``) found no marker on the
+release 2.2 GDS, with the macros' own metal and gates
+(``runs/antenna_strict.rst``). Nets that cross the block's edge can be
+judged only at the chip, and the chip's check must run on the merged layout
+with the kit's antenna deck.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` runs at up to 120 MHz and ``clk_fab`` at up to 50 MHz, with no
 phase relation and in any ratio. Every crossing carries a level or held data,
-so neither clock has a lower limit. Releases 2.0 and 2.1 keep the outline,
+so neither clock has a lower limit. Releases 2.0 to 2.2 keep the outline,
 the pins and their shapes of release 1.1, so they drop into the same slot,
 and their clock insertion stays within 0.15 ns of release 1.1's at each
 corner.
@@ -239,17 +247,17 @@ files are meant for the block's own netlist and SPEF, and are not
 constraints for the chip.
 
 ``make views`` takes the registers from the routed design. On the release
-2.1 result both modes pick these:
+2.2 result both modes pick these:
 
 =========== ============= ==============================================================
 clock       corner        reference pin
 =========== ============= ==============================================================
-clk_core    slow          ``u_bist_bus/west_bm[27]$_DFF_P_/CLK``
-clk_core    typical       ``u_fft/bank1_b_addr[8]$_DFF_PN0_/CLK``
-clk_core    fast          ``u_cand_buffer/cand_data[34]$_DFFE_PP_/CLK``
-clk_fab     slow          ``u_fab_regs/hrdata[21]$_DFF_PN0_/CLK``
-clk_fab     typical       ``u_fab_regs/cfg_carrier_step[30]$_DFF_P_/CLK``
-clk_fab     fast          ``u_fab_regs/cfg_carrier_step[29]$_DFF_P_/CLK``
+clk_core    slow          ``u_fft/u_butterfly/u_imag/partial_sum[0][31]$_DFF_P_/CLK``
+clk_core    typical       ``u_fft/peak1[13]$_DFF_P_/CLK``
+clk_core    fast          ``u_list/sorted_power[3][14]$_SDFF_PN0_/CLK``
+clk_fab     slow          ``u_fab_regs/hrdata[9]$_DFF_PN0_/CLK``
+clk_fab     typical       ``u_fab_regs/cfg_carrier_step[6]$_DFF_P_/CLK``
+clk_fab     fast          ``u_fab_regs/cfg_grid_shift[0]$_DFF_P_/CLK``
 =========== ============= ==============================================================
 
 No single ``clk_core`` register comes within 1 ps of the pick at all three
@@ -265,14 +273,14 @@ the two differ by more than 1 ps. The session with the sign-off SDC must
 also give sign-off's own figures at every output port and at the worst
 endpoint of each input port's paths, and pick the same registers. The
 table is written to ``build/handoff_sdc_check.csv``; the table of the
-release 2.1 database is kept as ``runs/handoff_sdc_check.csv``.
+release 2.2 database is kept as ``runs/handoff_sdc_check.csv``.
 
-On the release 2.1 result (the clean-checkout run at 11c4345) the check
-passed in both modes at all three corners, as it had on the 1.0, 1.1 and 2.0
-release databases. Under either SDC, 398 ports have a constrained path, and
+On the release 2.2 result (the fresh-checkout run at 95203b4) the check
+passed in both modes at all three corners, as it had on the 1.0, 1.1, 2.0
+and 2.1 release databases. Under either SDC, 398 ports have a constrained path, and
 the other twelve are the clocks, ``scan_mode``, ``scan_en`` and the unused
 AHB-Lite inputs. Sign-off's own figures came from that run's whole
-sign-off, in the same clone.
+sign-off, in the same checkout.
 
 ====== ================= ========= ============ ===============================
 mode   corner            figures   largest      sign-off SDC session against
@@ -280,10 +288,10 @@ mode   corner            figures   largest      sign-off SDC session against
 ====== ================= ========= ============ ===============================
 func   slow_1p08V_125C   795       0.000 ps     735 figures within 0.008 ps
 func   typ_1p20V_25C     795       0.000 ps     735 figures within 0.000 ps
-func   fast_1p32V_m40C   795       0.000 ps     735 figures within 0.004 ps
-shift  slow_1p08V_125C   795       0.000 ps     735 figures within 0.009 ps
+func   fast_1p32V_m40C   795       0.000 ps     735 figures within 0.003 ps
+shift  slow_1p08V_125C   795       0.000 ps     735 figures within 0.007 ps
 shift  typ_1p20V_25C     795       0.000 ps     735 figures within 0.000 ps
-shift  fast_1p32V_m40C   795       0.000 ps     735 figures within 0.007 ps
+shift  fast_1p32V_m40C   795       0.000 ps     735 figures within 0.006 ps
 ====== ================= ========= ============ ===============================
 
 On the 1.0 release database, with the ``clk_core`` pin of the functional slow

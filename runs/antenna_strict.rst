@@ -35,8 +35,8 @@ ECO stage runs it again after its repairs, so that a buffer put on a macro
 net does not leave a gate without a diode. A diode already on the net
 within 50 um counts.
 
-Run on the CTS database of the same rebuild, it added 2,328 diodes. After
-legalization their distance from the site asked for was:
+Run on the CTS database of the 662b85f rebuild, it added 2,328 diodes.
+After legalization their distance from the site asked for was:
 
 =============  ======
 distance (um)  diodes
@@ -53,11 +53,46 @@ distance (um)  diodes
 =============  ======
 
 The pins stand close along the macros' edges, so the diodes queue in front
-of them. With a reach of 20 um a second pass would have added 286 more.
+of them.
 
-Not run yet
------------
+Layout with the diodes
+----------------------
 
-The layout has not been routed with the diodes, so the strict check, the
-timing with the diodes' load and sign-off have not been run on such a
-result. The release 2.1 layout keeps the three faults above.
+``make signoff`` ran at commit 95203b4 in a fresh checkout with an empty
+build folder, at eight threads (1 h 35 min). Global routing added 2,283
+diodes and the first ECO round 26 more, on nets where hold repair had put
+a buffer in front of an SRAM. Legalizing the diodes moved 191 other cells,
+by up to 22 um, none of them in the candidate list. Global routing had no
+overflow, and detailed routing ended with no violation.
+
+The strict deck passed on the routed result before the ECO (17 minutes at
+six threads) and on the ECO's result (18 minutes at eight threads, run by
+``make signoff``)::
+
+  ANTENNA STRICT PASS: 0 markers in 31 rules
+
+The same run gave SIGNOFF PASS with all own checks, and ``make
+release-check`` passed on its result (30 checks, the record's 16 figures
+equal).
+
+=========================== ================== ==================
+figure                      release 2.1        with the diodes
+=========================== ================== ==================
+strict antenna markers      26 (3 nets)        0
+setup at slow (func)        +0.204 ns          +0.193 ns
+worst SRAM read at slow     +0.204 ns          +0.238 ns
+list loop at slow           +0.349 ns          +0.193 ns
+hold at fast                +0.041 ns          +0.041 ns
+cell area                   652,865 um2        665,533 um2
+placed cells                45,132             47,463
+power on the workload       57.95 mW           57.97 mW
+worst capacitance           276.9 of 300 fF    278.9 of 300 fF
+worst SRAM input slew       0.532 of 0.595 ns  0.532 of 0.595 ns
+=========================== ================== ==================
+
+The worst path is now the candidate list's insertion loop, from
+``u_list/sorted_power[0][2]`` to ``u_list/entry_delay[53]``, whose largest
+stage is a ``nor2_1`` driving 94.1 fF for 1.380 ns. None of the list's
+cells moved when the diodes were legalized, so the change comes from global
+routing or the repairs after it. It was not traced further. The SRAM read
+paths gained 34 ps.

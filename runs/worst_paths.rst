@@ -394,3 +394,42 @@ flip-flops are not beside their pins::
   ``cand_ready`` keeps +1.118 ns into the output buffer's entries (sign-off's
   own slack table at slow).
 - Hold at fast is the ECO's target, +0.041 ns.
+
+Release 2.2
+-----------
+
+The same script on the release 2.2 result, the ECO result of the
+fresh-checkout run at ``95203b4``, with that run's extraction. The
+candidate list's insertion loop is now the worst setup path, ahead of the
+two SRAM reads of ``u_frame_ram1``::
+
+    SETUP 1 slack +0.193 ns, setup at clk_core
+      from   u_list/sorted_power[0][2]$_SDFF_PN0_/Q
+      to     u_list/entry_delay[53]$_DFF_P_/D
+      cells  22, nets 22, wire 1860.8 um routed (369.9 fF extracted)
+      stage  1.380 ns largest, u_list/_06140_ sg13g2_nor2_1 driving 94.1 fF
+    SETUP 2 slack +0.238 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[31]
+      to     u_frame_ram1/a_rdata[31]$_DFF_P_/D
+      cells  2, nets 2, wire 687.0 um routed (147.0 fF extracted)
+    SETUP 3 slack +0.246 ns, setup at clk_core
+      from   u_frame_ram1/u_macro/A_DOUT[26]
+      to     u_frame_ram1/a_rdata[26]$_DFF_P_/D
+    UNIT u_grid slack +0.736 ns, setup at clk_core
+      from   u_doppler/power_delay[0]$_DFFE_PN0P_/Q
+      to     u_grid/bank1_din[8]$_DFF_PN0_/D
+    UNIT u_fab_regs slack +4.404 ns, max delay from clk_core to clk_fab
+    HOLD slack +0.041 ns, hold at clk_core
+      from   u_grid/busy$_DFFE_PN0P_/Q
+      to     u_doppler/bins_valid$_DFF_PN0_/SCD
+
+- ``flow/register_sites.tcl`` again placed 435 of the 448 capture
+  flip-flops in front of their pins.
+- The loop's largest stage is a ``nor2_1`` that drives 94.1 fF for
+  1.380 ns. The SRAM diodes moved none of the list's cells, and the loss
+  against release 2.1 (+0.349 ns) was not traced further
+  (``runs/antenna_strict.rst``).
+- The worst port path is ``bist_en`` into the BIST bus at +0.853 ns, and
+  ``cand_ready`` keeps +1.162 ns into the output buffer's entries (sign-off's
+  own slack table at slow, ``runs/handoff_sdc_check.csv``).
+- Hold at fast is the ECO's target, +0.041 ns.

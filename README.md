@@ -6,7 +6,7 @@ using a radix-2 FFT correlator with block floating point, a 4-point FFT across
 frames for 250 Hz bins, a noncoherent grid and a sorted list of the strongest
 cells, which leave on a candidate stream to the tracking channels. It is one
 flat block on IHP SG13G2 with seven SRAM macros, configured over AHB-Lite.
-Releases 2.0 and 2.1 run `clk_core` at 120 MHz (8.333 ns) in the slot of
+Releases 2.0 to 2.2 run `clk_core` at 120 MHz (8.333 ns) in the slot of
 release 1.1, with the same outline and pins.
 
 ![routed layout, Metal5 and the grid left out](runs/routed.png)
@@ -32,27 +32,31 @@ first idle STATUS word showed the previous search's flag
 (`runs/result_crossing.rst`). The layout was run again from the mended RTL
 with the floorplan and flow of release 2.0.
 
-`make signoff` from a clean clone at commit 11c4345 (eight threads, empty
-build folder, 1 h 44 min) gave **SIGNOFF PASS** at 8.333 ns: 29 checks
+Release 2.2 puts an antenna diode beside every SRAM input and every gate
+that an SRAM output drives, before global routing and again in the ECO
+stage. The SRAM abstracts hide the macros' own metal and gates, so sign-off's
+antenna check passed release 2.1, while a strict copy of the kit's antenna
+deck, run on the whole GDS with the macros' layout, marks three SRAM input
+nets of its layout. `make signoff` now runs that deck as an own check
+(`make antenna-strict`), and it finds no marker on release 2.2
+(`runs/antenna_strict.rst`).
+
+`make signoff` in a fresh checkout of commit 95203b4 (eight threads, empty
+build folder, 1 h 35 min) gave **SIGNOFF PASS** at 8.333 ns: 29 checks
 passed at the slow, typical and fast corners in both modes, with `--record`
 in that run. The project's own scripts passed in the same run (four-state
 check on the RTL and on the final netlist, floorplan and pin check, chain
 check, scan flush, spare report, electrical margin, clock check, feed
-points). In the same clone `make release-check` applied the release bars
-to that result and compared its figures with the record: **SIGNOFF PASS**
-under `--release`, 30 checks passed, the record's 16 figures equal.
-`make views`, `make view-check` (six models, 1,587 figures each) and `make
-handoff-sdc-check` (4,770 figures on 398 ports, worst difference 0.000 ps,
-`runs/handoff_sdc_check.csv`) passed in the same clone on the same
-database. The kit's extra DRC rules (862 rules, `make drc-extra`, 3 h 54
-min) found no marker on the ECO result of the first layout run of the
-mended RTL, at 3a3ad0a. Its routed base equals that of 11c4345, and its ECO
-result differs only by the upsize of one register and the nets routed again
-around it, so they were not run on the release result itself
-(`runs/result_crossing.rst`). The commits after 11c4345 change no
-RTL, constraint, flow script or layout recipe. They add the run's record,
-the layout picture, records and documents.
-**Release 2.1** is commit 28618a2, which adds that run's record.
+points, strict antenna check). In the same checkout `make release-check`
+applied the release bars to that result and compared its figures with the
+record: **SIGNOFF PASS** under `--release`, 30 checks passed, the record's
+16 figures equal. `make views`, `make view-check` (six models, 1,587
+figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports,
+worst difference 0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same
+checkout on the same database. The commits after 95203b4 change no RTL,
+constraint, flow script or layout recipe. They add the run's record, the
+layout picture, records and documents.
+**Release 2.2** is commit 4d321e8, which adds that run's record.
 
 ## Releases
 
@@ -62,43 +66,44 @@ the layout picture, records and documents.
 | 1.1 (first cut, superseded) | 1348470 | clean-checkout `make signoff` at 0c47065, SIGNOFF PASS; `make release-check` at 1348470, PASS (31 checks, the record's 16 figures equal) | as 1.1 below with the rdata[13] split alone; two pins stayed within 5% of their capacitance limit |
 | 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS; rebuilt bit for bit by `make release-1.1` (`runs/release_1_1_rebuild.rst`) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 | 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on a rebuild of 8b950ab, 0 markers | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
-| 2.1 | 28618a2 | clean-checkout `make signoff` at 11c4345, SIGNOFF PASS at 8.333 ns; `make release-check` at 28618a2 in the same clone, PASS (30 checks, the record's 16 figures equal) | results held in the core without reset and taken by `clk_fab` at one edge, with BUSY; the ECO stage finds register pins by the timer's names |
+| 2.1 | 28618a2 | clean-checkout `make signoff` at 11c4345, SIGNOFF PASS at 8.333 ns; `make release-check` at 28618a2 in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on the first layout of the 2.1 RTL (3a3ad0a), 0 markers | results held in the core without reset and taken by `clk_fab` at one edge, with BUSY; the ECO stage finds register pins by the timer's names |
+| 2.2 | 4d321e8 | fresh-checkout `make signoff` at 95203b4, SIGNOFF PASS at 8.333 ns and the strict antenna deck with 0 markers; `make release-check` at 4d321e8 in the same checkout, PASS (30 checks, the record's 16 figures equal) | an antenna diode beside every SRAM input and every gate that an SRAM drives; the strict antenna deck in `make signoff` |
 
 ## Targets
 
-The measured column is release 2.1, from the clean-checkout `make signoff`
-at 11c4345 (`runs/signoff.csv`) and the own checks of that run. Release
-2.0's figure (clean-checkout run at 8b950ab) follows where it moved.
+The measured column is release 2.2, from the fresh-checkout `make signoff`
+at 95203b4 (`runs/signoff.csv`) and the own checks of that run. Release
+2.1's figure (clean-checkout run at 11c4345) follows where it moved.
 
 | target | specification | measured |
 |---|---|---|
 | throughput | at most 125,000 cycles a pass | 115,568 (bench `+test=workload`) |
 | bit-exact results | against the reference model | 14 of 14 bench items, 20 of 20 gate-level; extra benches 19 of 19 runs |
-| setup at slow, 1.08 V, 125 C | 8.333 ns, 0.28 ns uncertainty, 5% OCV | +0.204 ns func, +16.792 ns shift (2.0: +0.306, +15.607) |
-| setup at typical and fast | | +1.700 and +2.292 ns func (2.0: +1.738 and +2.340) |
-| hold | 50 ps uncertainty | +0.041 ns fast, +0.083 typical, +0.148 slow (func); shift +0.041, +0.083, +0.148 (2.0: +0.040, +0.091, +0.178 in both modes) |
-| slack by class at slow | | SRAM read +0.204, loop +0.349, `u_grid` +0.592, port +0.630 (`bist_en`; `cand_ready` +1.118) ns (2.0: +0.306, +0.670, +0.724, +0.650, +0.943) |
+| setup at slow, 1.08 V, 125 C | 8.333 ns, 0.28 ns uncertainty, 5% OCV | +0.193 ns func, +16.577 ns shift (2.1: +0.204, +16.792) |
+| setup at typical and fast | | +1.828 and +2.366 ns func (2.1: +1.700 and +2.292) |
+| hold | 50 ps uncertainty | +0.041 ns fast, +0.099 typical, +0.180 slow (func); shift +0.041, +0.099, +0.191 (2.1: +0.041, +0.083, +0.148 in both modes) |
+| slack by class at slow | | loop +0.193, SRAM read +0.238, `u_grid` +0.736, port +0.853 (`bist_en`; `cand_ready` +1.162) ns (2.1: +0.349, +0.204, +0.592, +0.630, +1.118) |
 | ECO timing against sign-off | | within 1 ps at slow and fast on the same database |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.532 of 0.595 ns (2.0: 0.484); worst capacitance 276.9 of 300 fF (2.0: 282.4) |
-| electrical margin | no pin within 5% of its capacitance or slew limit at slow | met: worst capacitance 92.3%, worst slew 89.3% of the limit (2.0: 94.1% and 81.2%) |
-| SRAM clock advance | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.988 ns and 0.432 ns (2.0: 1.013 and 0.443) |
-| register arrival spread | at most 0.5 ns at slow | 0.320 ns slow, 0.137 ns fast (2.0: 0.318 and 0.134) |
-| clock insertion (mean register arrival, clock check) | within 0.15 ns of 1.1 | 2.183 ns slow (+0.116), 0.973 ns fast (+0.057) (2.0: +0.087, +0.043) |
-| clock insertion (sign-off) | | 2.241 ns slow, 1.421 typical, 0.970 fast on `clk_core` (2.0: 2.212, 1.403, 0.957) |
-| port registers against the mean arrival | no early branch | -0.190 to +0.070 ns at slow, 305 registers; port skew 0.186 ns (2.0: 0.178) |
-| clock skew, clock slew | within sign-off's bars | 0.319 ns (2.0: 0.317), 77.6 ps at typical (2.0: 106.8) |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst SRAM input 0.532 of 0.595 ns (2.1: 0.532); worst capacitance 278.9 of 300 fF (2.1: 276.9) |
+| electrical margin | no pin within 5% of its capacitance or slew limit at slow | met: worst capacitance 93.0%, worst slew 89.4% of the limit (2.1: 92.3% and 89.3%) |
+| SRAM clock advance | 0.7 to 1.2 ns slow, 0.25 to 0.6 ns fast | 0.990 ns and 0.432 ns (2.1: 0.988 and 0.432) |
+| register arrival spread | at most 0.5 ns at slow | 0.328 ns slow, 0.133 ns fast (2.1: 0.320 and 0.137) |
+| clock insertion (mean register arrival, clock check) | within 0.15 ns of 1.1 | 2.189 ns slow (+0.122), 0.976 ns fast (+0.060) (2.1: +0.116, +0.057) |
+| clock insertion (sign-off) | | 2.247 ns slow, 1.425 typical, 0.973 fast on `clk_core` (2.1: 2.241, 1.421, 0.970) |
+| port registers against the mean arrival | no early branch | -0.195 to +0.068 ns at slow, 305 registers; port skew 0.191 ns (2.1: 0.186) |
+| clock skew, clock slew | within sign-off's bars | 0.328 ns (2.1: 0.319), 79.0 ps at typical (2.1: 77.6) |
 | pins and outline | those of release 1.1 | 410 signal pins equal to release 1.1's, 3659.52 x 1220.94 um, 4,468,054 um2 |
-| cells | about 31,000 planned, 62,000 ceiling | 35,988 synthesized, 33,204 logic cells, 45,132 placed (2.0: 35,855, 33,079, 45,012) |
-| utilization | 53% at first synthesis | 56.5% (2.0: 56.4%) |
-| scan | full scan, 7 + 1 chains | 3,942 flip-flops in chains of 537 to 538 and 178, flush passes (2.0: 3,886) |
-| spare cells | every register within 150 um of a cluster | 71 clusters, farthest register 137.4 um (2.0: 70, 139.7) |
-| decoupling | | 29,883 decap cells, 1,000 pF |
+| cells | about 31,000 planned, 62,000 ceiling | 35,988 synthesized, 33,204 logic cells, 47,463 placed, 2,309 of them SRAM diodes (2.1: 45,132 placed) |
+| utilization | 53% at first synthesis | 56.8% (2.1: 56.5%) |
+| scan | full scan, 7 + 1 chains | 3,942 flip-flops in chains of 537 to 538 and 178, flush passes |
+| spare cells | every register within 150 um of a cluster | 71 clusters, farthest register 137.4 um |
+| decoupling | | 29,868 decap cells, 1,000 pF (2.1: 29,883) |
 | coverage | 90% lines and branches | 98.3% lines, 97.2% branches (98.2% and 97.1% by the locked bench alone) |
 | mutants | at least 85%, 70% control | 27 of 30, 19 of 20 control |
-| power | | 57.95 mW on the workload at typical (macros 23.84, clock 14.40; 2.0: 57.52, 23.84, 14.31) |
-| static IR drop | 3% a rail | 0.112% VDD, 0.134% VSS, fed from the chip grid's crossings (2.0: 0.138% and 0.117%) |
-| routing and antennas | no violation | 0 and 0 by sign-off; the strict antenna deck finds 3 SRAM input nets (`runs/antenna_strict.rst`) |
-| DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra` on the first run's result, see above), 0 opens, 0 shorts |
+| power | | 57.97 mW on the workload at typical (macros 23.85, clock 14.40; 2.1: 57.95, 23.84, 14.40) |
+| static IR drop | 3% a rail | 0.112% VDD, 0.136% VSS, fed from the chip grid's crossings (2.1: 0.112% and 0.134%) |
+| routing and antennas | no violation | 0 and 0 by sign-off; 0 markers by the strict antenna deck with the SRAMs' own layout (2.1: 3 SRAM input nets, `runs/antenna_strict.rst`) |
+| DRC and LVS | no violation | 0 markers (590 main rules), 0 opens, 0 shorts; the 862 extra rules (`make drc-extra`) not yet run on release 2.2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -111,23 +116,19 @@ die-area goal).
 
 ## Open items
 
-- The layout of release 2.1 breaks the antenna rule on three SRAM input
-  nets, which a strict copy of the kit's antenna deck (`make
-  antenna-strict`) finds with the macros' own metal and gates, and which
-  sign-off's check does not see (`runs/antenna_strict.rst`). The flow now
-  puts a diode beside every SRAM input and every gate that an SRAM drives,
-  and `make signoff` runs the strict check, but no layout has been routed
-  with the diodes yet, so release 2.1 stays the last signed-off layout.
 - The density rules were not run, because the block has no metal fill,
-  which the chip adds (`doc/integration.rst`). The kit's extra rules ran on
-  the first result of the mended RTL, which lacks the release's upsize of
-  one register, and not on the release result.
+  which the chip adds (`doc/integration.rst`). The kit's extra rules have
+  not yet been run on the release 2.2 result.
+- The strict antenna deck reports no ratio values, only the gates whose
+  ratio reaches the limit of 200, so the margin of the SRAM nets below the
+  limit is not known. `make antenna-strict` fails on any marker.
 - Thirteen of the 448 SRAM read capture flip-flops are not in front of
   their pins. At 8.333 ns the timing-driven global placer put a buffer on
   their read data nets, and `flow/register_sites.tcl` moves a capture
-  flip-flop only when it is its net's one load. They give the two worst
-  setup paths, +0.204 and +0.272 ns on `u_frame_ram1/A_DOUT[31]` and
-  `A_DOUT[26]` (`runs/worst_paths.rst`).
+  flip-flop only when it is its net's one load. They give the second and
+  third worst setup paths, +0.238 and +0.246 ns on
+  `u_frame_ram1/A_DOUT[31]` and `A_DOUT[26]`, behind the candidate list's
+  loop at +0.193 ns (`runs/worst_paths.rst`).
 - No block has a placement region. Regions for the candidate buffer and the
   list stopped the global placer (GPL-0304), as regions for the AHB-Lite
   slave and the front end did in release 1.0, so the buffer is moved beside
@@ -173,7 +174,8 @@ database.
 variant `eco`, two rounds, each timed from its own extraction), then the own
 checks on the ECO's result (four-state check of the RTL and of the final
 netlist, floorplan and pin check, chain check, scan shift simulation, spare
-report, electrical margin, clock check, feed points) and the whole
+report, electrical margin, clock check, feed points, strict antenna
+deck) and the whole
 `signoff run` of `signoff/acq_engine.toml` on it, which writes its rows of
 `runs/signoff.csv`. A failed own check does not stop the rest, and fails the
 target at the end. `make signoff SIGNOFF_ARGS=--release` applies the release
