@@ -179,11 +179,11 @@ wire from a pin to its port buffer or register is short, since those cells
 are placed beside their pins, but the chip's check does not see it. The
 block's own nets passed the flow's antenna check.
 
-The SRAM abstracts carry no antenna figures either, so every SRAM input and
-every gate that an SRAM output drives has an ``sg13g2_antennanp`` beside it.
-A copy of the kit's antenna deck that counts a diode or driver only from the
-metal that joins it (``make antenna-strict``) found no marker on the
-release 2.2 GDS, with the macros' own metal and gates
+Every SRAM input and every gate that an SRAM output drives has an
+``sg13g2_antennanp`` beside it, because the flow's check reads the SRAMs
+only through their LEF views. A copy of the kit's antenna deck that counts a
+diode or driver only from the metal that joins it (``make antenna-strict``)
+found no marker on the release 2.2 GDS, with the macros' own metal and gates
 (``runs/antenna_strict.rst``). Nets that cross the block's edge can be
 judged only at the chip, and the chip's check must run on the merged layout
 with the kit's antenna deck.

@@ -34,10 +34,11 @@ with the floorplan and flow of release 2.0.
 
 Release 2.2 puts an antenna diode beside every SRAM input and every gate
 that an SRAM output drives, before global routing and again in the ECO
-stage. The SRAM abstracts hide the macros' own metal and gates, so sign-off's
-antenna check passed release 2.1, while a strict copy of the kit's antenna
-deck, run on the whole GDS with the macros' layout, marks three SRAM input
-nets of its layout. `make signoff` now runs that deck as an own check
+stage. Sign-off's antenna check, which reads the SRAMs through their LEF
+views, passed release 2.1. A strict copy of the kit's antenna deck, which
+reads the whole GDS with the macros' own metal and gates and counts a diode
+or driver only from the metal that joins it, marks three SRAM input nets of
+that layout. `make signoff` now runs that deck as an own check
 (`make antenna-strict`), and it finds no marker on release 2.2
 (`runs/antenna_strict.rst`).
 
