@@ -1,9 +1,8 @@
 # DIODES AT THE MACROS
-# The SRAM abstracts hide the metal and the gates inside the macros, so the
-# flow's antenna check misses nets that cross a macro edge, and a driver or
-# diode protects a gate only once the metal that joins it is etched. Every
-# macro input and every gate that a macro drives therefore gets a diode
-# beside it, joined on the lowest layers, unless one on the same net already
+# The flow's antenna check reads an SRAM only through the pin figures of its
+# LEF view, and a driver or diode protects a gate only once the metal that
+# joins it is etched. Every macro input and every gate that a macro drives
+# therefore gets a diode beside it, unless one on the same net already
 # stands within MACRO_DIODE_REACH_UM. The new cells are returned, still to
 # be legalized.
 proc place_macro_diodes {} {

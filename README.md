@@ -55,8 +55,9 @@ record: **SIGNOFF PASS** under `--release`, 30 checks passed, the record's
 figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports,
 worst difference 0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same
 checkout on the same database. The commits after 95203b4 change no RTL,
-constraint, flow script or layout recipe. They add the run's record, the
-layout picture, records and documents.
+constraint or layout recipe, and in the flow scripts only the header comment
+of `flow/macro_diodes.tcl`. They add the run's record, the layout picture,
+records and documents.
 **Release 2.2** is commit 4d321e8, which adds that run's record.
 
 ## Releases
