@@ -155,7 +155,8 @@ layout and nothing on the release 1.1 layout, in all 862 rules
 (``runs/grid_flag_eco.rst``), nothing on the release 2.0 layout
 (``runs/extra_drc_2_0.rst``), and nothing on the first layout of the release
 2.1 RTL, which differs from the release 2.1 layout by one resized register
-and its nets (``runs/result_crossing.rst``). The chip's run of those rules
+and its nets (``runs/result_crossing.rst``), and nothing on the release 2.2
+layout (``runs/antenna_strict.rst``). The chip's run of those rules
 must cover the block's area on the merged layout.
 
 Antennas

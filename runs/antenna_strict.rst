@@ -73,7 +73,9 @@ six threads) and on the ECO's result (18 minutes at eight threads, run by
 
 The same run gave SIGNOFF PASS with all own checks, and ``make
 release-check`` passed on its result (30 checks, the record's 16 figures
-equal).
+equal). The kit's extra DRC rules (``make drc-extra VARIANT=eco``, 862
+rules, 2 h 51 min at four threads) found no marker on the same result, so
+the diodes break none of them.
 
 =========================== ================== ==================
 figure                      release 2.1        with the diodes

@@ -54,7 +54,8 @@ record: **SIGNOFF PASS** under `--release`, 30 checks passed, the record's
 16 figures equal. `make views`, `make view-check` (six models, 1,587
 figures each) and `make handoff-sdc-check` (4,770 figures on 398 ports,
 worst difference 0.000 ps, `runs/handoff_sdc_check.csv`) passed in the same
-checkout on the same database. The commits after 95203b4 change no RTL,
+checkout on the same database, and so did the kit's extra DRC rules (862
+rules, `make drc-extra`, 0 markers). The commits after 95203b4 change no RTL,
 constraint or layout recipe, and in the flow scripts only the header comment
 of `flow/macro_diodes.tcl`. They add the run's record, the layout picture,
 records and documents.
@@ -69,7 +70,7 @@ records and documents.
 | 1.1 | 16cdbc0 | clean-checkout `make signoff` at f84c0a9, SIGNOFF PASS; `make release-check` at 16cdbc0, PASS; rebuilt bit for bit by `make release-1.1` (`runs/release_1_1_rebuild.rst`) | STATUS.GRID_SATURATED as an ECO on the 1.0 layout, 70 spare cell clusters, the splits of three read data nets, self-contained hand-off SDC per mode and corner, shift-mode Liberty |
 | 2.0 | d59ee6f | clean-checkout `make signoff` at 8b950ab, SIGNOFF PASS at 8.333 ns; `make release-check` in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on a rebuild of 8b950ab, 0 markers | 120 MHz in the 1.1 slot: two-entry candidate output buffer at the pins, grid flag in the RTL, release 1.1 pins from a list, spare clusters placed by the flow, clock wires on Metal3 to Metal5 |
 | 2.1 | 28618a2 | clean-checkout `make signoff` at 11c4345, SIGNOFF PASS at 8.333 ns; `make release-check` at 28618a2 in the same clone, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on the first layout of the 2.1 RTL (3a3ad0a), 0 markers | results held in the core without reset and taken by `clk_fab` at one edge, with BUSY; the ECO stage finds register pins by the timer's names |
-| 2.2 | 4d321e8 | fresh-checkout `make signoff` at 95203b4, SIGNOFF PASS at 8.333 ns and the strict antenna deck with 0 markers; `make release-check` at 4d321e8 in the same checkout, PASS (30 checks, the record's 16 figures equal) | an antenna diode beside every SRAM input and every gate that an SRAM drives; the strict antenna deck in `make signoff` |
+| 2.2 | 4d321e8 | fresh-checkout `make signoff` at 95203b4, SIGNOFF PASS at 8.333 ns and the strict antenna deck with 0 markers; `make release-check` at 4d321e8 in the same checkout, PASS (30 checks, the record's 16 figures equal); the kit's extra DRC rules on the release result, 0 markers | an antenna diode beside every SRAM input and every gate that an SRAM drives; the strict antenna deck in `make signoff` |
 
 ## Targets
 
@@ -105,7 +106,7 @@ at 95203b4 (`runs/signoff.csv`) and the own checks of that run. Release
 | power | | 57.97 mW on the workload at typical (macros 23.85, clock 14.40; 2.1: 57.95, 23.84, 14.40) |
 | static IR drop | 3% a rail | 0.112% VDD, 0.136% VSS, fed from the chip grid's crossings (2.1: 0.112% and 0.134%) |
 | routing and antennas | no violation | 0 and 0 by sign-off; 0 markers by the strict antenna deck with the SRAMs' own layout (2.1: 3 SRAM input nets, `runs/antenna_strict.rst`) |
-| DRC and LVS | no violation | 0 markers (590 main rules), 0 opens, 0 shorts; the 862 extra rules (`make drc-extra`) not yet run on release 2.2 |
+| DRC and LVS | no violation | 0 markers (590 main rules; 862 extra rules by `make drc-extra` on the release result, 2 h 51 min at four threads), 0 opens, 0 shorts |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 `LIST_LEN` is 8, the low end of the range the specification allows. At 16 the
@@ -119,8 +120,7 @@ die-area goal).
 ## Open items
 
 - The density rules were not run, because the block has no metal fill,
-  which the chip adds (`doc/integration.rst`). The kit's extra rules have
-  not yet been run on the release 2.2 result.
+  which the chip adds (`doc/integration.rst`).
 - The strict antenna deck reports no ratio values, only the gates whose
   ratio reaches the limit of 200, so the margin of the SRAM nets below the
   limit is not known. `make antenna-strict` fails on any marker.
