@@ -60,10 +60,12 @@ Layout with the diodes
 
 ``make signoff`` ran at commit 95203b4 in a fresh checkout with an empty
 build folder, at eight threads (1 h 35 min). Global routing added 2,283
-diodes and the first ECO round 26 more, on nets where hold repair had put
-a buffer in front of an SRAM. Legalizing the diodes moved 191 other cells,
-by up to 22 um, none of them in the candidate list. Global routing had no
-overflow, and detailed routing ended with no violation.
+diodes and the first ECO round 26 more, on SRAM input nets (byte masks,
+data and BIST inputs) that its repairs had split with new fanout and slew
+buffers. Between the CTS database and the global-route database, which
+covers the diodes' legalization and the repairs at global route, 191 cells
+moved, by up to 22 um, none of them in the candidate list. Global routing
+had no overflow, and detailed routing ended with no violation.
 
 The strict deck passed on the routed result before the ECO (17 minutes at
 six threads) and on the ECO's result (18 minutes at eight threads, run by
@@ -95,6 +97,6 @@ worst SRAM input slew       0.532 of 0.595 ns  0.532 of 0.595 ns
 The worst path is now the candidate list's insertion loop, from
 ``u_list/sorted_power[0][2]`` to ``u_list/entry_delay[53]``, whose largest
 stage is a ``nor2_1`` driving 94.1 fF for 1.380 ns. None of the list's
-cells moved when the diodes were legalized, so the change comes from global
-routing or the repairs after it. It was not traced further. The SRAM read
+cells moved at global route, so the change comes from the routes or the
+later repairs. It was not traced further. The SRAM read
 paths gained 34 ps.

@@ -426,7 +426,7 @@ two SRAM reads of ``u_frame_ram1``::
 - ``flow/register_sites.tcl`` again placed 435 of the 448 capture
   flip-flops in front of their pins.
 - The loop's largest stage is a ``nor2_1`` that drives 94.1 fF for
-  1.380 ns. The SRAM diodes moved none of the list's cells, and the loss
+  1.380 ns. None of the list's cells moved at global route, and the loss
   against release 2.1 (+0.349 ns) was not traced further
   (``runs/antenna_strict.rst``).
 - The worst port path is ``bist_en`` into the BIST bus at +0.853 ns, and
